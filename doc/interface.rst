@@ -280,7 +280,7 @@ RC counters saturate at 0xFFFF and are cleared by a write of any value, which is
 Status outputs
 --------------
 
-``status[0]`` is high while the core is out of reset and no frame flush is in progress. ``status[1]`` is high while any of ``DROP_HIT_A``, ``DROP_HIT_B``, ``DROP_OTHER``, ``BAD_CHECK``, ``BAD_TYPE``, ``FRAMING`` and ``OVERFLOW`` is not zero. Both are registered in the core clock and are low during reset.
+``status[0]`` is high while the core is out of reset and no frame flush is in progress. ``status[1]`` is high while any of ``DROP_HIT_A``, ``DROP_HIT_B``, ``DROP_OTHER``, ``BAD_CHECK``, ``BAD_TYPE``, ``FRAMING`` and ``OVERFLOW`` is not zero. Both are registered in the core clock and are low during reset. They are levels for the board to read through its own synchronizer and are not meant to be sampled on a ``clk`` edge. A change reaches the pin within 8 ns of the clock edge at its register.
 
 Hit scheduling
 --------------

@@ -17,7 +17,7 @@ CHIP_OPENROAD := CHIP_BUILD=$(abspath $(CHIP_BUILD)) CHIP_LANE_LEF=$(abspath $(C
 	CHIP_LANE_DB=$(abspath $(CHIP_LANE_DB)) FLOW_HOME=$(FLOW_HOME) \
 	/usr/bin/time -f "run time %e s" openroad -exit -no_splash -threads 4
 
-.PHONY: chip-synth chip-floorplan chip-place chip-report chip-cts chip-groute chip-force
+.PHONY: chip-synth chip-floorplan chip-place chip-report chip-cts chip-groute chip-route chip-gds chip-force
 
 chip-synth: $(CHIP_BUILD)/1_synth.v
 chip-floorplan: $(CHIP_BUILD)/4_pdn.odb
@@ -25,6 +25,8 @@ chip-place: $(CHIP_BUILD)/5_place.odb
 chip-report: $(CHIP_BUILD)/reports/summary.rpt
 chip-cts: $(CHIP_BUILD)/reports/6_cts/summary.rpt
 chip-groute: $(CHIP_BUILD)/reports/7_global_route/summary.rpt
+chip-route: $(CHIP_BUILD)/reports/8_route/summary.rpt
+chip-gds: $(CHIP_BUILD)/9_final.gds
 
 # stage inputs
 CHIP_INPUTS_synth := $(CHIP_RTL) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/tully_ptr.sdc
@@ -35,11 +37,13 @@ CHIP_INPUTS_pdn := $(CHIP_FLOW)/pdn.tcl $(CHIP_COMMON) $(CHIP_BUILD)/3_macros.od
 CHIP_INPUTS_place := $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/scan.tcl $(CHIP_FLOW)/bands.tcl $(CHIP_FLOW)/constraints.tcl \
 	$(CHIP_COMMON) $(CHIP_BUILD)/4_pdn.odb
 CHIP_INPUTS_report := $(CHIP_FLOW)/report.tcl $(CHIP_FLOW)/picture.py $(CHIP_COMMON) $(CHIP_BUILD)/5_place.odb
-CHIP_INPUTS_cts := $(CHIP_FLOW)/cts.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/5_place.odb
+CHIP_INPUTS_cts := $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/shift_hold.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/5_place.odb
 CHIP_INPUTS_global_route := $(CHIP_FLOW)/global_route.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/6_cts.odb
 CHIP_INPUTS_report_6_cts := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/6_cts.odb
 CHIP_INPUTS_report_7_global_route := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
 	$(CHIP_BUILD)/7_global_route.odb
+CHIP_INPUTS_route := $(CHIP_FLOW)/route.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/7_global_route.odb
+CHIP_INPUTS_report_8_route := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/8_route.odb
 
 # content hashes
 # a stage reruns when the content of its inputs changes, whatever their dates
@@ -56,6 +60,8 @@ $(CHIP_BUILD)/pdn.inputs.sha: $(CHIP_BUILD)/3_macros.odb
 $(CHIP_BUILD)/place.inputs.sha: $(CHIP_BUILD)/4_pdn.odb
 $(CHIP_BUILD)/report.inputs.sha: $(CHIP_BUILD)/5_place.odb
 $(CHIP_BUILD)/cts.inputs.sha: $(CHIP_BUILD)/5_place.odb
+$(CHIP_BUILD)/route.inputs.sha: $(CHIP_BUILD)/7_global_route.odb
+$(CHIP_BUILD)/report_8_route.inputs.sha: $(CHIP_BUILD)/8_route.odb
 $(CHIP_BUILD)/global_route.inputs.sha: $(CHIP_BUILD)/6_cts.odb
 $(CHIP_BUILD)/report_6_cts.inputs.sha: $(CHIP_BUILD)/6_cts.odb
 $(CHIP_BUILD)/report_7_global_route.inputs.sha: $(CHIP_BUILD)/7_global_route.odb
@@ -112,6 +118,8 @@ $(CHIP_BUILD)/6_cts.odb: $(CHIP_BUILD)/cts.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
 	$(CHIP_OPENROAD) $(CHIP_FLOW)/cts.tcl > $(CHIP_BUILD)/logs/6_cts.log 2>&1 \
 		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/6_cts.log; exit 1)
+	$(CHIP_OPENROAD) $(CHIP_FLOW)/shift_hold.tcl > $(CHIP_BUILD)/logs/6_cts_shift_hold.log 2>&1 \
+		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/6_cts_shift_hold.log; exit 1)
 
 $(CHIP_BUILD)/7_global_route.odb: $(CHIP_BUILD)/global_route.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
@@ -129,3 +137,43 @@ $(CHIP_BUILD)/reports/%/summary.rpt: $(CHIP_BUILD)/report_%.inputs.sha
 	for report in $(@D)/timing_*.rpt; do sed '/^Clock /,$$d' $$report; echo; done > $@.new
 	mv $@.new $@
 	cat $@
+
+# detailed route, antenna rounds and fill, the long step, at eight threads
+$(CHIP_BUILD)/8_route.odb: $(CHIP_BUILD)/route.inputs.sha
+	@mkdir -p $(CHIP_BUILD)/logs
+	$(subst -threads 4,-threads 8,$(CHIP_OPENROAD)) $(CHIP_FLOW)/route.tcl > $(CHIP_BUILD)/logs/8_route.log 2>&1 \
+		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/8_route.log; exit 1)
+$(CHIP_BUILD)/8_route.def: $(CHIP_BUILD)/8_route.odb ;
+
+# stream, then seal ring and fill
+# the technology file lists its LEFs relative to the DEF's folder, so it is generated for build/tully_ptr;
+# the SRAMs' bit-cell frame cells are empty in the kit's GDS, as the stock platform allows for them
+CHIP_KIT := $(PDK_ROOT)/ihp-sg13g2
+CHIP_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_512x16_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+CHIP_LEFS := $(CHIP_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHIP_KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(CHIP_KIT)/libs.ref/sg13g2_io/lef/sg13g2_io.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef \
+	$(foreach sram,$(CHIP_SRAMS),$(CHIP_KIT)/libs.ref/sg13g2_sram/lef/$(sram).lef) $(CHIP_LANE_LEF)
+CHIP_GDS_CELLS := $(CHIP_KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(CHIP_KIT)/libs.ref/sg13g2_io/gds/sg13g2_io.gds \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds \
+	$(foreach sram,$(CHIP_SRAMS),$(CHIP_KIT)/libs.ref/sg13g2_sram/gds/$(sram).gds) build/tully_lane/6_final.gds
+CHIP_LAYER_MAP := $(CHIP_KIT)/libs.tech/klayout/tech/sg13g2.map
+CHIP_GDS_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+CHIP_INPUTS_gds := $(CHIP_BUILD)/8_route.def $(CHIP_LEFS) $(CHIP_GDS_CELLS) $(CHIP_LAYER_MAP) \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/util/def2stream.py \
+	$(CHIP_FLOW)/finish_gds.sh $(CHIP_FLOW)/finish_gds.py
+$(CHIP_BUILD)/gds.inputs.sha: $(CHIP_BUILD)/8_route.def
+
+$(CHIP_BUILD)/9_final.gds: $(CHIP_BUILD)/gds.inputs.sha
+	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/objects
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+		--output $(CHIP_BUILD)/objects/klayout.lyt --lef-files $(CHIP_LEFS) \
+		--reference-dir $(CHIP_BUILD) --map-files $(CHIP_LAYER_MAP)
+	GDS_ALLOW_EMPTY='$(CHIP_GDS_EMPTY)' /usr/bin/time -f "run time %e s" klayout -zz \
+		-rd design_name=tully_ptr -rd in_def=$(CHIP_BUILD)/8_route.def \
+		-rd in_files="$(CHIP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(CHIP_BUILD)/objects/8_route.gds \
+		-rd tech_file=$(CHIP_BUILD)/objects/klayout.lyt -rd layer_map=$(CHIP_LAYER_MAP) \
+		-r $(FLOW_HOME)/util/def2stream.py > $(CHIP_BUILD)/logs/gds.log 2>&1 \
+		|| (tail -30 $(CHIP_BUILD)/logs/gds.log; exit 1)
+	bash $(CHIP_FLOW)/finish_gds.sh $(CHIP_BUILD)/objects/8_route.gds $(CHIP_BUILD)/objects/9_final.gds \
+		> $(CHIP_BUILD)/logs/finish_gds.log 2>&1 || (tail -30 $(CHIP_BUILD)/logs/finish_gds.log; exit 1)
+	mv $(CHIP_BUILD)/objects/9_final.gds $@

@@ -275,12 +275,21 @@ module config_unit (
   always_ff @(posedge clk) begin
     if (state == Check) begin
       ans_data <= {2'b11, operation, address, answer_data, word[15:8], answer_status};
-      cal_end <= address[8];
-      cal_write <= !operation[0];
       cal_addr <= address[7:0];
       cal_wdata <= data;
     end else if ((state == CalRead) && cal_read_done) begin
       ans_data[31:16] <= cal_read_value;
+    end
+  end
+
+  // calibration end and direction, reset since they steer the SRAM grants
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cal_end <= 1'b0;
+      cal_write <= 1'b0;
+    end else if (state == Check) begin
+      cal_end <= address[8];
+      cal_write <= !operation[0];
     end
   end
 

@@ -132,3 +132,25 @@ proc write_stage {name} {
   global build
   write_db $build/$name.odb
 }
+
+# parasitics of a routed stage
+# extracted with the kit's rules and scaled as sign-off scales them, 12% up at the slow corner and down
+# at the fast one
+proc load_extracted {stage corner} {
+  global build kit
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $kit/../libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  file mkdir $build/parasitics
+  set nominal $build/parasitics/${stage}_[pid].spef
+  write_spef $nominal
+  set stream [open $nominal]
+  set text [read $stream]
+  close $stream
+  file delete $nominal
+  set spef $build/parasitics/${stage}_${corner}_[pid].spef
+  set stream [open $spef w]
+  puts -nonewline $stream [regsub {\*C_UNIT 1 PF} $text "*C_UNIT [dict get {slow 1.12 fast 0.88} $corner] PF"]
+  close $stream
+  read_spef $spef
+  file delete $spef
+}

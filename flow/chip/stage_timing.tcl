@@ -47,6 +47,8 @@ foreach error [sta::check_timing_cmd 1 1 0 1 1 1 1] {
 }
 if {[string match *global_route $stage]} {
   estimate_parasitics -global_routing
+} elseif {[string match *_route $stage]} {
+  load_extracted $stage $corner
 } else {
   estimate_parasitics -placement
 }

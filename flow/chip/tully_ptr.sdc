@@ -75,6 +75,10 @@ if {$mode eq "func"} {
   set outside [at_mean_arrival clk]
   set_output_delay -clock clk -max 1.0 [get_ports {status[*]}]
   set_output_delay -clock clk -min 0.0 [get_ports {status[*]}]
+  # status levels are read by the board through its own synchronizer (Interface, section Status outputs),
+  # and the 16 mA pad alone takes 5 ns into 10 pF at the slow corner, so the path from the status
+  # registers is bounded from their clock pins instead of by the next clk edge
+  set_max_delay 8.0 -ignore_clock_latency -from [get_cells {u_config.status*}] -to [get_ports {status[*]}]
 
   # asynchronous inputs
   set_input_delay -clock clk 0.0 [get_ports {rst_n frame_sync}]
