@@ -40,5 +40,29 @@ ci:
 	  early_ptr "signoff run signoff/tully_ptr.toml --early build/tully_ptr/1_synth.v --out build/ci/early_ptr" \
 	  floorplan_check "bash scripts/check_floorplan.sh"
 
+# both levels from a clean checkout to GDS, the sign-off command at each, then the project's own checks
+# on the final layouts; every step runs, and the count line says what passed
+SIGNOFF_LANE := build/signoff/lane
+SIGNOFF_PTR := build/signoff/ptr
+signoff:
+	bash scripts/steps.sh \
+	  lane_gds "$(MAKE) lane-gds lane-views lane-picture" \
+	  signoff_lane "signoff run signoff/tully_lane.toml --out $(SIGNOFF_LANE) -j $(JOBS)" \
+	  chip_gds "$(MAKE) chip-gds chip-picture" \
+	  signoff_ptr "signoff run signoff/tully_ptr.toml --out $(SIGNOFF_PTR) -j $(JOBS)" \
+	  latency "bash tests/latency/run.sh" \
+	  scan_shift "bash scripts/scan_shift.sh build/tully_ptr/8_route.odb build/tully_lane/12_final.odb" \
+	  four_state "bash scripts/four_state.sh" \
+	  flat_timing "bash scripts/flat_timing.sh --label final \
+	    --chip-netlist $(SIGNOFF_PTR)/layout/final.v --chip-spef $(SIGNOFF_PTR)/parasitics/CORNER.spef \
+	    --lane-netlist $(SIGNOFF_LANE)/layout/final.v --lane-spef $(SIGNOFF_LANE)/parasitics/CORNER.spef \
+	    --stdcell-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib" \
+	  ir_combined "python3 scripts/ir_combined.py $(SIGNOFF_LANE) $(SIGNOFF_PTR)" \
+	  pad_currents "python3 scripts/pad_currents.py --chip-run $(SIGNOFF_PTR)" \
+	  outline "python3 scripts/outline.py --db build/tully_lane/12_final.odb build/tully_ptr/2_floorplan.odb \
+	    --check build/tully_ptr/8_route.odb" \
+	  script_selftests "bash tests/cases/power/run.sh && bash scripts/scan_shift.sh --selftest \
+	    && bash scripts/four_state.sh --selftest && bash scripts/flat_timing.sh --selftest"
+
 clean:
 	rm -rf build/*

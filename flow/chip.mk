@@ -17,7 +17,7 @@ CHIP_OPENROAD := CHIP_BUILD=$(abspath $(CHIP_BUILD)) CHIP_LANE_LEF=$(abspath $(C
 	CHIP_LANE_DB=$(abspath $(CHIP_LANE_DB)) FLOW_HOME=$(FLOW_HOME) \
 	/usr/bin/time -f "run time %e s" openroad -exit -no_splash -threads 4
 
-.PHONY: chip-synth chip-floorplan chip-place chip-report chip-cts chip-groute chip-route chip-gds chip-force
+.PHONY: chip-synth chip-floorplan chip-place chip-report chip-cts chip-groute chip-route chip-gds chip-picture chip-force
 
 chip-synth: $(CHIP_BUILD)/1_synth.v
 chip-floorplan: $(CHIP_BUILD)/4_pdn.odb
@@ -177,3 +177,8 @@ $(CHIP_BUILD)/9_final.gds: $(CHIP_BUILD)/gds.inputs.sha
 	bash $(CHIP_FLOW)/finish_gds.sh $(CHIP_BUILD)/objects/8_route.gds $(CHIP_BUILD)/objects/9_final.gds \
 		> $(CHIP_BUILD)/logs/finish_gds.log 2>&1 || (tail -30 $(CHIP_BUILD)/logs/finish_gds.log; exit 1)
 	mv $(CHIP_BUILD)/objects/9_final.gds $@
+
+# picture of the final chip for the run records
+chip-picture: $(CHIP_BUILD)/9_final.gds
+	CHIP_GDS=$(abspath $<) CHIP_IMAGE=$(abspath runs/tully_ptr.png) klayout -zz -r $(CHIP_FLOW)/layout_picture.py \
+		> $(CHIP_BUILD)/logs/layout_picture.log 2>&1 || (tail -30 $(CHIP_BUILD)/logs/layout_picture.log; exit 1)

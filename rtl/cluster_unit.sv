@@ -195,14 +195,16 @@ module cluster_unit (
   function automatic logic [Size-1:0] oldest_of(input logic [Size-1:0] flags, input logic [Size-1:0] later);
     logic [Size-1:0] pool;
     logic [Size-1:0] first;
-    logic            seen;
+    logic [Size-1:0] seen;
 
     pool = (|(flags & later)) ? (flags & later) : flags;
-    seen = 1'b0;
-    for (int i = 0; i < Size; i++) begin
-      first[i] = pool[i] && !seen;
-      seen = seen || pool[i];
+    seen = pool;
+    for (int span = 1; span < Size; span = span * 2) begin
+      for (int i = Size - 1; i >= span; i--) begin
+        seen[i] = seen[i] || seen[i - span];
+      end
     end
+    first = pool & ~(seen << 1);
     return first;
   endfunction
 
@@ -425,14 +427,17 @@ module cluster_unit (
   assign after_select = {read_select[Size-2:0], read_select[Size-1]};
   assign head_odd = |(read_select & {(Size / 2){2'b10}});
 
+  // prefix OR in five levels, since a 32-stage ripple missed the clock after the tree
   always_comb begin
-    logic seen;
+    logic [Size-1:0] seen;
 
-    seen = 1'b0;
-    for (int i = 0; i < Size; i++) begin
-      before_next[i] = !seen && !head_select[i];
-      seen = seen || head_select[i];
+    seen = head_select;
+    for (int span = 1; span < Size; span = span * 2) begin
+      for (int i = Size - 1; i >= span; i--) begin
+        seen[i] = seen[i] || seen[i - span];
+      end
     end
+    before_next = ~seen;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin

@@ -266,6 +266,10 @@ set_false_path -hold -from [get_ports scan_en]
 # cells; they are judged one corner at a time instead and kept out of repair here
 set_false_path -to [get_ports {tx_data[*] tx_frame}]
 
+# scan_out is low in func, where every mode holds scan_en at 0, but with scan_en free here the pads'
+# 5 ns into 10 pF would be repaired against the 8.3 ns clk; shift times them at 50 ns
+set_false_path -to [get_ports {scan_out[*]}]
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

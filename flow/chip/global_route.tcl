@@ -13,6 +13,10 @@ set_input_delay -clock clk 2.0 [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 set_false_path -to [get_ports {tx_data[*] tx_frame}]
 
+# scan_out is low in func, where every mode holds scan_en at 0, but with scan_en free here the pads'
+# 5 ns into 10 pF would be repaired against the 8.3 ns clk; shift times them at 50 ns
+set_false_path -to [get_ports {scan_out[*]}]
+
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 foreach bterm [$block getBTerms] {
@@ -70,10 +74,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# electrical and hold repair on the routes
+# electrical, setup and hold repair on the routes
+# the routes read setup about 0.6 ns worse than the placement's estimate, on the reset tree's recovery
+# and the cluster unit's window adders above all, so setup is repaired here too
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin 0.05 -max_utilization 80 -allow_setup_violations
+repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_utilization 80
 detailed_placement
 global_route -end_incremental -verbose -allow_congestion -congestion_report_file $build/reports/congestion_global_route_repair.rpt
 
