@@ -68,11 +68,11 @@
       "+test=registers",
       "+test=same_strip",
       "+test=ghosts +seed=2",
-      "+test=retire +seed=3",
-      "+test=epoch",
+      "+test=retire,retire_order +seed=3",
+      "+test=epoch,quiet_horizon",
       "+test=stall",
       "+test=link_reset",
-      "+test=resets",
+      "+test=resets,reset_in_flight",
       "+test=mixed +seed=4",
       "+test=mixed +seed=5",
       "+test=test_mode"

@@ -1,7 +1,7 @@
 #!/bin/sh
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build=$root/build/tb
+build=${TB_BUILD:-$root/build/tb}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 sram=$kit/sg13g2_sram/verilog
 mkdir -p "$build"
@@ -32,10 +32,10 @@ while read -r run; do
   last=$(grep -v '^- ' "$log" | tail -1)
   if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     passed=$((passed + 1))
-    printf '%-28s pass  %6.2f s\n' "$name" "$seconds"
+    printf '%-32s pass  %6.2f s\n' "$name" "$seconds"
   else
     failed=$((failed + 1))
-    printf '%-28s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 -E '^ERROR|watchdog' "$log")"
+    printf '%-32s FAIL  %6.2f s  %s\n' "$name" "$seconds" "$(grep -m1 -E '^ERROR|watchdog' "$log")"
   fi
   grep '^FIGURE' "$log"
 done <<RUNS
@@ -43,11 +43,11 @@ done <<RUNS
 +test=registers
 +test=same_strip
 +test=ghosts +seed=2
-+test=retire +seed=3
-+test=epoch
++test=retire,retire_order +seed=3
++test=epoch,quiet_horizon
 +test=stall
 +test=link_reset
-+test=resets
++test=resets,reset_in_flight
 +test=mixed +seed=4
 +test=mixed +seed=5
 +test=test_mode

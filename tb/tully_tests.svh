@@ -1641,19 +1641,184 @@
     settle();
   endtask
 
-  task automatic run_test();
-    case (test_name)
+  // retirement in lane 0, whose strips are local strips 0 to 15
+
+  task automatic send_hit(int e, int strip, bit [23:0] t, int charge, real gap = 100.0);
+    void'(link_word(e, make_hit(e, strip, t, charge)));
+    link_wait(e);
+    #(gap);
+  endtask
+
+  // two old heads and a later hit of the same end, whose time retires both before the partner comes
+  task automatic own_hit_case(int e, int strip);
+    bit [23:0] t;
+    frame_flush();
+    t = timestamp_at($realtime);
+    send_hit(e, strip, t - 24'd20000, random_range(10, 60));
+    send_hit(e, strip, t - 24'd19900, random_range(10, 60));
+    send_hit(e, strip, t, random_range(20, 60), 300.0);
+    send_hit(1 - e, strip, t + 24'd100, random_range(20, 60), 300.0);
+  endtask
+
+  // an old entry pushed behind a live one of another strip; only the old one is retired
+  task automatic other_strip_case(int e, int live_strip, int old_strip);
+    bit [23:0] t;
+    frame_flush();
+    t = timestamp_at($realtime);
+    send_hit(e, live_strip, t, random_range(20, 60));
+    send_hit(e, old_strip, t - 24'd20000, random_range(20, 60), 300.0);
+    send_hit(1 - e, live_strip, t + 24'd100, random_range(20, 60));
+    send_hit(1 - e, old_strip, t - 24'd19950, random_range(20, 60), 300.0);
+  endtask
+
+  // ten entries, of which the oldest leaves the horizon when the tenth arrives
+  task automatic deep_queue_case(int e, int strip);
+    bit [23:0] t;
+    bit [23:0] times [10];
+    frame_flush();
+    t = timestamp_at($realtime);
+    times[0] = t;
+    for (int i = 1; i < 9; i++)
+      times[i] = t + 24'(2000 + 100 * (i - 1));
+    times[9] = t + 24'd11500;
+    foreach (times[i])
+      void'(link_word(e, make_hit(e, strip, times[i], random_range(10, 60))));
+    link_wait(e);
+    #300.0;
+    for (int i = 1; i < 10; i++)
+      void'(link_word(1 - e, make_hit(1 - e, strip, times[i] + 24'd50, random_range(10, 60))));
+    link_wait(1 - e);
+    #300.0;
+  endtask
+
+  task automatic test_retire_order();
+    setup_strips(0, 15);
+    set_window(16'd1000, 16'd10000);
+    settle();
+
+    for (int e = 0; e < 2; e++) begin
+      own_hit_case(e, 12);
+      own_hit_case(e, 15);
+      own_hit_case(e, 6);
+    end
+    settle();
+
+    for (int e = 0; e < 2; e++) begin
+      other_strip_case(e, 5, 1);
+      other_strip_case(e, 14, 10);
+      other_strip_case(e, 9, 13);
+      other_strip_case(e, 0, 11);
+    end
+    settle();
+
+    deep_queue_case(END_B, 9);
+    deep_queue_case(END_A, 3);
+    frame_flush();
+    settle();
+    read_counters();
+    settle();
+  endtask
+
+  // a hit behind the latest time after a quiet period just short of 4,096 cycles is compared, not
+  // reloaded, so it is retired before its partner; an entry of another strip keeps the lane busy
+  task automatic quiet_case(int quiet_cycles);
+    bit [23:0] t;
+    real kept_at;
+    frame_flush();
+    t = timestamp_at($realtime);
+    kept_at = next_posedge(END_A, $realtime + 100.0);
+    send_at(END_A, make_hit(END_A, 2, t, 40), kept_at);
+    send_at(END_A, make_hit(END_A, 3, t - 24'd30000, 30), next_posedge(END_A, kept_at + quiet_cycles * clk_period));
+    link_wait(END_A);
+    #100.0;
+    void'(link_word(END_B, make_hit(END_B, 3, t - 24'd29900, 31)));
+    void'(link_word(END_B, make_hit(END_B, 2, t + 24'd100, 41)));
+    link_wait(END_B);
+    #300.0;
+    frame_flush();
+  endtask
+
+  task automatic test_quiet_horizon();
+    setup_strips(0, 15);
+    set_window(16'd1000, 16'd10000);
+    settle();
+
+    // 4,030 cycles stay short of the limit by more than the jitter of the link crossing
+    quiet_case(1000);
+    quiet_case(4030);
+    settle();
+    read_counters();
+    settle();
+  endtask
+
+  // chip reset while an end-A hit of lane 0 is on its way in, at offsets across a few core cycles;
+  // the hit is lost with the pending queues, so its partner after the reset finds nothing, and each
+  // trial settles so that a wrong cluster word would leave before the next reset
+  task automatic test_reset_in_flight();
+    localparam real RESET_OFFSET_NS = 66.0;
+    bit [23:0] t;
+    real sent_at;
+    real reset_at;
+
+    setup_strips(0, 15);
+    settle();
+
+    // the hit is in lane 0's input register from about 62 to 75 ns after its last byte, so the
+    // resets step through 52 to 79 ns
+    for (int trial = 0; trial < 24; trial++) begin
+      t = timestamp_at($realtime);
+      sent_at = next_posedge(END_A, $realtime + 100.0);
+      reset_at = sent_at + RESET_OFFSET_NS + 1.2 * (trial - 12);
+      send_at(END_A, make_hit(END_A, 7, t, 40), sent_at);
+      wait_until(reset_at);
+      rst_n = 1'b0;
+      tx_lenient = 1;
+      link_ignore[END_A] = 1;
+      link_ignore[END_B] = 1;
+      model.chip_reset();
+      #60.0;
+      rst_n = 1'b1;
+      #100.0;
+      link_ignore[END_A] = 0;
+      link_ignore[END_B] = 0;
+      tx_lenient = 0;
+      tx_bytes = 0;
+      send_hit(END_B, 7, t + 24'd100, 41, 300.0);
+      frame_flush();
+      settle();
+    end
+    read_counters();
+    settle();
+  endtask
+
+  task automatic run_one(string name);
+    case (name)
       "workload": test_workload();
       "registers": test_registers();
       "same_strip": test_same_strip();
       "ghosts": test_ghosts();
       "retire": test_retire();
+      "retire_order": test_retire_order();
       "epoch": test_epoch();
+      "quiet_horizon": test_quiet_horizon();
       "stall": test_stall();
       "link_reset": test_link_reset();
       "resets": test_resets();
+      "reset_in_flight": test_reset_in_flight();
       "mixed": test_mixed();
       "test_mode": test_test_mode();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // a run may name several tests, separated by commas, which run in that order
+  task automatic run_test();
+    int first;
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_one(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
   endtask
