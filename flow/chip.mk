@@ -26,7 +26,7 @@ chip-report: $(CHIP_BUILD)/reports/summary.rpt
 chip-cts: $(CHIP_BUILD)/reports/6_cts/summary.rpt
 chip-groute: $(CHIP_BUILD)/reports/7_global_route/summary.rpt
 chip-route: $(CHIP_BUILD)/reports/8_route/summary.rpt
-chip-gds: $(CHIP_BUILD)/9_final.gds
+chip-gds: $(CHIP_BUILD)/8_final.gds
 
 # stage inputs
 CHIP_INPUTS_synth := $(CHIP_RTL) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/tully_ptr.sdc
@@ -143,6 +143,7 @@ $(CHIP_BUILD)/8_route.odb: $(CHIP_BUILD)/route.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
 	$(subst -threads 4,-threads 8,$(CHIP_OPENROAD)) $(CHIP_FLOW)/route.tcl > $(CHIP_BUILD)/logs/8_route.log 2>&1 \
 		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/8_route.log; exit 1)
+
 $(CHIP_BUILD)/8_route.def: $(CHIP_BUILD)/8_route.odb ;
 
 # stream, then seal ring and fill
@@ -163,22 +164,22 @@ CHIP_INPUTS_gds := $(CHIP_BUILD)/8_route.def $(CHIP_LEFS) $(CHIP_GDS_CELLS) $(CH
 	$(CHIP_FLOW)/finish_gds.sh $(CHIP_FLOW)/finish_gds.py
 $(CHIP_BUILD)/gds.inputs.sha: $(CHIP_BUILD)/8_route.def
 
-$(CHIP_BUILD)/9_final.gds: $(CHIP_BUILD)/gds.inputs.sha
+$(CHIP_BUILD)/8_final.gds: $(CHIP_BUILD)/gds.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/objects
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 		--output $(CHIP_BUILD)/objects/klayout.lyt --lef-files $(CHIP_LEFS) \
 		--reference-dir $(CHIP_BUILD) --map-files $(CHIP_LAYER_MAP)
 	GDS_ALLOW_EMPTY='$(CHIP_GDS_EMPTY)' /usr/bin/time -f "run time %e s" klayout -zz \
 		-rd design_name=tully_ptr -rd in_def=$(CHIP_BUILD)/8_route.def \
-		-rd in_files="$(CHIP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(CHIP_BUILD)/objects/8_route.gds \
+		-rd in_files="$(CHIP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(CHIP_BUILD)/objects/8_streamed.gds \
 		-rd tech_file=$(CHIP_BUILD)/objects/klayout.lyt -rd layer_map=$(CHIP_LAYER_MAP) \
 		-r $(FLOW_HOME)/util/def2stream.py > $(CHIP_BUILD)/logs/gds.log 2>&1 \
 		|| (tail -30 $(CHIP_BUILD)/logs/gds.log; exit 1)
-	bash $(CHIP_FLOW)/finish_gds.sh $(CHIP_BUILD)/objects/8_route.gds $(CHIP_BUILD)/objects/9_final.gds \
+	bash $(CHIP_FLOW)/finish_gds.sh $(CHIP_BUILD)/objects/8_streamed.gds $(CHIP_BUILD)/objects/8_final.gds $(CHIP_BUILD)/gds_work \
 		> $(CHIP_BUILD)/logs/finish_gds.log 2>&1 || (tail -30 $(CHIP_BUILD)/logs/finish_gds.log; exit 1)
-	mv $(CHIP_BUILD)/objects/9_final.gds $@
+	mv $(CHIP_BUILD)/objects/8_final.gds $@
 
 # picture of the final chip for the run records
-chip-picture: $(CHIP_BUILD)/9_final.gds
+chip-picture: $(CHIP_BUILD)/8_final.gds
 	CHIP_GDS=$(abspath $<) CHIP_IMAGE=$(abspath runs/tully_ptr.png) klayout -zz -r $(CHIP_FLOW)/layout_picture.py \
 		> $(CHIP_BUILD)/logs/layout_picture.log 2>&1 || (tail -30 $(CHIP_BUILD)/logs/layout_picture.log; exit 1)

@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/tully_ptr/1_synth.v"
-odb = "build/tully_ptr/5_place.odb"
-gds = "build/tully_ptr/6_final.gds"
+odb = "build/tully_ptr/8_route.odb"
+gds = "build/tully_ptr/8_final.gds"
 
 [[mode]]
 name = "func"
