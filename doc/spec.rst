@@ -454,7 +454,7 @@ Each edge has one ``VDD`` and ``VSS`` pair and one ``IOVDD`` and ``IOVSS`` pair,
 Floorplan
 ---------
 
-The core is 1.5 times as tall as wide and is sized for 53% utilization, counting every standard cell of both levels and all twelve SRAMs over the core area. The SRAMs take 1.11 mm2. At about 20 um2 per cell, the 31,000 estimated cells take 0.63 mm2, so the core needs about 3.3 mm2. The first estimate is 1,500 x 2,250 um (3.375 mm2). The exact outline is fixed at RTL freeze from the synthesized cell area, and the bands below scale with it.
+The core is 1.5 times as tall as wide and is sized for 53% utilization, counting every standard cell of both levels and all twelve SRAMs over the core area. The SRAMs take 1.11 mm2. At about 20 um2 per cell, the 31,000 estimated cells take 0.63 mm2, so the core needs about 3.3 mm2. The first estimate is 1,500 x 2,250 um (3.375 mm2). The exact outline is fixed at RTL freeze from the freeze netlist, and the bands below scale with it. It counts the chip's synthesized cells once its flip-flops have their scan twins, and each lane's cells as routed, since a lane enters the chip as a hardened block. At freeze that gives a core of 1,717.92 x 2,577.96 um and a die of 2,538.72 x 3,402.00 um (``scripts/outline.py``). The synthesized netlists alone, without scan and the lanes' tree and repair cells, would give 1,621.44 x 2,434.32 um.
 
 The bands run from south to north. The west part of every band is the spine column, 300 um wide, and the east part ends 40 um short of the east core edge.
 
@@ -544,7 +544,7 @@ Each level has a configuration signoff/NAME.toml that includes the locked signof
    * - latency of 10 cycles in every lane
      - the testbench, measured per lane in every run
    * - utilization and aspect ratio
-     - a check of the placed chip against the floorplan
+     - the outline that the freeze netlist gives at 53%, against the final chip's core
    * - combined static IR drop of both levels
      - the sum of the two levels' worst drops on each rail
    * - supply pad currents
@@ -557,3 +557,8 @@ Each level has a configuration signoff/NAME.toml that includes the locked signof
      - a short four-state simulation in which no control output is unknown after reset
 
 A miss stands in signoff/pending with its figure until it is closed. runs/ records every run that decided something.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that declares it in the README. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. The last changes before the freeze came from the chip's runs: the cluster unit's oldest-entry prefixes were rebuilt in five levels after a 32-stage ripple missed the clock behind the clock tree, and the configuration unit's calibration end and direction got a reset after the four-state simulation found them unknown.

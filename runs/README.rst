@@ -96,5 +96,55 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - 603,058
      - chip_cts.rst
+   * - chip_cts_3 to chip_cts_6
+     - tully_ptr
+     - clock tree on chip_place_3, early trunk and levelled gates
+     - -0.645 (chip_cts_6)
+     - -3.275
+     - +0.050
+     - not run
+     - not run
+     - 603,058
+     - chip_route.rst
+   * - chip_cts_8
+     - tully_ptr
+     - clock tree on the freeze RTL
+     - -0.670
+     - -18.143
+     - +0.050
+     - not run
+     - not run
+     - not recorded
+     - chip_route.rst
+   * - chip_groute_8
+     - tully_ptr
+     - global route with setup and hold repair
+     - -2.248
+     - -90.053
+     - -0.089
+     - 0
+     - not run
+     - not recorded
+     - chip_route.rst
+   * - groute_8
+     - both
+     - flat timing on chip_groute_8 and the routed lane
+     - -1.751
+     - -53.612
+     - -0.053
+     - not run
+     - not run
+     - not recorded
+     - flat_timing_groute_8.rst
+   * - chip_route_8
+     - tully_ptr
+     - detailed routing, not ended
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 436 router violations after nine passes
+     - not recorded
+     - chip_route.rst
 
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (placed chip, run chip_place_3).
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (placed chip, run chip_place_3). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).

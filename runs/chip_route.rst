@@ -1,0 +1,45 @@
+Chip clock tree, routing and GDS
+================================
+
+These runs take the chip from placement to GDS. Each stage was run with ``make chip-cts``, ``make chip-groute``, ``make chip-route`` and ``make chip-gds`` at four threads (eight for detailed routing). Timing is the flow's stage report, ``flow/chip/stage_timing.tcl``, one session for each mode and corner, propagated clocks, placement parasitics after the tree, global-route parasitics after global route and extracted parasitics (the kit's rules, scaled 12% up at the slow corner and down at the fast one) after detailed routing. Slack is in ns.
+
+Clock tree
+----------
+
+The first tree on this placement (chip_cts_2, see chip_cts.rst) delayed every chip sink to the lanes' flops, which the tree builder had left at 5.0 ns at the slow corner: the lanes' ``clk`` pins at 2.9 ns plus the lane's own insertion of 2.09 ns. The status pads then missed their budget by 3 ns and the reset's recovery by 1 ns. The runs below rebuilt it step by step on the same placement (chip_place_3) and then on the freeze RTL (chip_cts_8).
+
+==========  =================================================================  ==========  ==========  ==========
+Run         Change                                                             func setup  func hold   shift hold
+==========  =================================================================  ==========  ==========  ==========
+chip_cts_3  lanes and the cluster unit's root gate on a trunk from the pad,        -2.986      +0.045      -0.475
+            buffers 220 um apart; lanes' flops at 4.50 ns
+chip_cts_4  trunk buffers 500 um apart (lanes' flops at 4.05 ns), status outputs    -0.907      +0.043      -0.200
+            bounded as levels, chains at the link clock muxes for shift
+chip_cts_5  a chain at each cluster clock gate, tree buffers 300 um apart,        -1.125      +0.050      +0.047
+            hold repair without setup violations, shift hold repaired in a
+            session of its own
+chip_cts_6  the cluster's root gate levelled before the gates below it             -0.645      +0.050      +0.047
+chip_cts_8  freeze RTL, scan_out left out of the repair sessions                   -0.670      +0.050      +0.050
+==========  =================================================================  ==========  ==========  ==========
+
+Setup is the slow corner and hold the fast corner. In chip_cts_8 the lanes' ``clk`` pins arrive at 1.96 ns (slow) and their flops at 4.05 ns, the 986 ungated chip flops at 4.07 ns behind a chain of nine buffers, every cluster gate's flops within 0.1 ns of 4.05 ns, and the SRAM clock pins at 4.1 to 4.3 ns behind chains of 5 to 11 buffers. The worst setup path runs inside the cluster unit, from ``r_below_older`` through a weak ``a22oi_1`` driving 300 um of wire (1.2 ns) to ``s_fields``.
+
+The status outputs are levels for the board's synchronizer (tully-ptr interface, section Status outputs). The 16 mA pad alone takes 5.1 ns into the 10 pF board load at the slow corner, so the path from the status registers is bounded at 8 ns from their clock pins with ``set_max_delay -ignore_clock_latency``, and keeps its output delay and its hold check.
+
+Global and detailed routing
+---------------------------
+
+Global routing at 0.3 on Metal2 and Metal3 and 0.15 above had no overflow (Metal2 at 20.7% of its resources). Setup repair on the global routes inserted 452 buffers and resized 426 cells, and left func setup at -2.248 ns, TNS -90.05 ns, at the slow corner (chip_groute_8): the routes read the cluster unit's long nets worse than the placement's estimate. Fast hold was -0.089 ns in func and -0.127 ns in shift.
+
+Detailed routing started from 36,202 violations and fell to 537 after eight passes, all of them in two spots of the cluster unit (x 600 to 800 um, y 1,400 to 1,800 um, and x 400 to 600 um, y 2,000 to 2,200 um), 80% on Metal2.
+
+Scan shift, run chip_cts_8
+--------------------------
+
+Output of ``bash scripts/scan_shift.sh build/tully_ptr/6_cts.odb build/tully_lane/12_final.odb``::
+
+    netlist: 10113 scan flops, 3 latches, 0 flops without scan
+    chain 0: 5057 cycles shifted, 5057 flops traced (2499 chip, 2558 in u_lane_0 u_lane_1), 2 lockup latches, 10215-bit pattern, 0 mismatches, pass
+    chain 1: 5056 cycles shifted, 5056 flops traced (2498 chip, 2558 in u_lane_2 u_lane_3), 1 lockup latches, 10213-bit pattern, 0 mismatches, pass
+    balance: 5057 and 5056 cycles, 0.0% apart (at most 5%), pass
+    SCAN PASS

@@ -6,23 +6,42 @@ tully-ptr is a dual-end MCP strip position-time reconstructor. It takes the hit 
 
 The routed lane is in `runs/tully_lane.png`.
 
-The design is **not signed off**. The lane is routed and streamed to GDS, and its sign-off run is OPEN with timing, DRC, LVS, routing and antenna passing. The chip is placed, has clock trees and routes globally without overflow, but misses setup on clk and has no detailed routing or GDS yet. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The lane is routed, streamed to GDS and its whole sign-off run is recorded (run lane_full_3, see below). The chip is placed on the outline that the freeze netlist gives, has its clock trees and global routes and was being routed in detail when this state was recorded, so it has no GDS and no whole sign-off run yet. Every open item stands in `signoff/pending` with its figure.
+
+The RTL is frozen from this commit. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit (tully-ptr specification, section RTL freeze).
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, lane | 8.333 ns | setup +0.305 ns, hold +0.037 ns (fast), signed-off extraction | lane_route_1 |
-| Core clock, slow corner, chip | 8.333 ns | setup +0.051 ns placed with ideal clocks (chip_place_3); -3.618 ns after the clock tree (registers -1.208 ns) | chip_place_3, chip_cts_2 |
-| Forwarded transmit clock, one corner | window 3.5 / 2.0 ns | setup +0.520 ns, hold +1.885 ns after the clock tree | chip_cts_2 |
-| Sustained hit rate per end (`sustained_mhits`) | at least 16.6 M/s | 16.667 M/s | `signoff run --only bench`, run workload |
+| Core clock, lane | 8.333 ns | setup +0.305 ns (slow), hold +0.037 ns (fast), sign-off extraction | lane_full_3 |
+| Core clock, chip | 8.333 ns | after the clock tree setup -0.670 ns (slow), hold +0.050 ns (fast); at global route setup -2.248 ns, hold -0.089 ns | chip_cts_8, chip_groute_8 |
+| Shift mode, chip | 50 ns | after the clock tree hold +0.050 ns (fast) | chip_cts_8 |
+| Forwarded transmit clock, one corner | window 3.5 / 2.0 ns | setup +0.444 ns, hold +1.983 ns (slow) after the clock tree | chip_cts_8 |
+| Sustained hit rate per end (`sustained_mhits`) | at least 16.6 M/s | 16.667 M/s | bench_ptr_prefix |
 | Latency, completing hit register to cluster input | at most 12, equal in every lane | 10 in each of the four lanes | `make latency` |
-| Core aspect ratio and utilization | 1.5 and 53% | 1718.40 x 2577.96 um (1.500), 54.3% | chip_place_3 |
-| Static IR drop per rail (chip 2%, lane 1%) | 3% | not measured by sign-off; the lane flow's estimate is 0.50% at default activity | lane_place_2 |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | bench 12 of 12 and coverage pass at both levels; mutants pass at the chip (26 of 30, 16 of 20) and miss at the lane (25 of 30, control passes) | `signoff run --only ...,mutants` (final_ptr, final_lane) |
-| Sign-off | SIGNOFF PASS at both levels | lane OPEN, chip not reached | lane_route_1 |
+| Core outline at freeze | 1.5 tall to wide, 53% | core 1717.92 x 2577.96 um (1.5006), die 2538.72 x 3402.00 um, 52.97% by the freeze netlist | `scripts/outline.py` on chip_cts_8 |
+| Function checks | bench, coverage 90%, mutants 85% and 70% | lane: bench, coverage (100% lines, 98.5% branches) and mutants 30 of 30 and 19 of 20 pass; chip: see signoff/pending | mut_lane_work, function_ptr_freeze |
+| Scan shift | two chains within 5% | 5,056 cycles each, pass | `scripts/scan_shift.sh` on chip_cts_6 |
+| Four-state reset | no control output unknown | 206 ports over 1,199 cycles, none unknown | `scripts/four_state.sh` |
+| Sign-off | SIGNOFF PASS at both levels | lane: see lane_full_3; chip not reached | lane_full_3 |
 
-Runs are listed in `runs/README.rst`, with a record of each. The RTL is not frozen yet.
+Runs are listed in `runs/README.rst`, with a record of each.
+
+## Own checks
+
+The `signoff` command judges every level. These scripts check what it does not, and each has a self-test or cases that must fail on a bad input.
+
+| Script | What it checks |
+|---|---|
+| `scripts/scan_shift.sh` | shifts a marker and a random pattern through each chain of the chip with both levels' gate netlists (Verilator) |
+| `scripts/four_state.sh` | a short Icarus simulation of the chip in which no control output may be unknown after reset |
+| `scripts/flat_timing.sh` | both levels' netlists and parasitics linked and timed in OpenSTA, slow and fast, func and shift |
+| `scripts/ir_combined.py` | the two levels' worst static drops added per rail against 3% |
+| `scripts/pad_currents.py` | supply pad currents at the workload's power against the pads' DC limits |
+| `scripts/outline.py` | the outline that the freeze netlist gives at 53% and 1.5, against the chip's core |
+| `scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
+| `flow/chip/finish_gds.sh` | seal ring and fill, then the kit's density deck |
 
 ## Layout of the repository
 
@@ -45,8 +64,10 @@ The project needs the tools installed on the IHP SG13G2 design machine: `signoff
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: unit tests, latency, `signoff run --only lock,design,bench,mutants` at both levels, the lane flow to placement, `signoff run --early` at both levels, and the floorplan check; ends with `N passed, N failed` |
+| `make test` | the CI set: unit tests, latency, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow to placement, `signoff run --early` at both levels, the floorplan check, the four-state simulation and the scripts' cases; ends with `N passed, N failed` |
 | `make lane-place`, `make chip-place` | each level's flow to detailed placement; a stage reruns when its inputs' content changes |
+| `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-gds` | the later stages of each level |
+| `make signoff` | both levels from a clean checkout to GDS, the `signoff` command at each, then the own checks on the final layouts |
 | `bash tb/run.sh` | the twelve bench runs outside `signoff` |
 | `make latency` | the per-lane latency bench |
 | `bash scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
