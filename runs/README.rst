@@ -146,5 +146,15 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - 436 router violations after nine passes
      - not recorded
      - chip_route.rst
+   * - lane_full_3
+     - tully_lane
+     - whole sign-off run, SIGNOFF PASS
+     - +0.305
+     - 0
+     - 0.037
+     - 0
+     - 0
+     - 173,141
+     - signoff.csv
 
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (placed chip, run chip_place_3). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (placed chip, run chip_place_3). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).

@@ -43,3 +43,26 @@ Output of ``bash scripts/scan_shift.sh build/tully_ptr/6_cts.odb build/tully_lan
     chain 1: 5056 cycles shifted, 5056 flops traced (2498 chip, 2558 in u_lane_2 u_lane_3), 1 lockup latches, 10213-bit pattern, 0 mismatches, pass
     balance: 5057 and 5056 cycles, 0.0% apart (at most 5%), pass
     SCAN PASS
+
+Supply pads, estimate
+---------------------
+
+The chip has no power run yet, so ``scripts/pad_currents.py`` ran on the lane's measured power (2.503 mW a lane, run lane_full_2, workload, typical corner) and two estimates that the command line gives and the script prints as such: 30 mW for the chip level's own core logic and 200 mW for the pads into their 10 pF loads::
+
+    python3 scripts/pad_currents.py --lane-run build/signoff/lane_full_2 --chip-mw 30 --pad-mw 200
+
+=======  ====  ==========  ==========  ==========
+Rail     Pads  Current mA  Per pad mA  Limit mA
+=======  ====  ==========  ==========  ==========
+VDD      4     33.3        8.3         747
+VSS      4     33.3        8.3         747
+IOVDD    5     60.6        12.1        2730
+IOVSS    5     60.6        12.1        2730
+=======  ====  ==========  ==========  ==========
+
+The limits come from the pad LEF's pin geometry and the technology LEF's current densities, since the kit's IO documents give no DC rating for the supply pads, and the pads' inner metal is not in the LEF, so they may be optimistic. The combined IR drop of both levels was not run, since it needs the chip's own IR result.
+
+Detailed routing, continued
+---------------------------
+
+The router went on at about 25 minutes a pass with few violations left to work on: 436 after nine passes and 407 during the eleventh. The cluster unit sits in the west column at 55 to 70% cell density in 100 um squares, no denser than the rest of the column, so the hotspots come from its wiring, the 32-entry selection muxes, rather than from its cell area. The run had not ended when this state was recorded, so the chip has no routed database, GDS or sign-off run yet.

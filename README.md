@@ -6,7 +6,7 @@ tully-ptr is a dual-end MCP strip position-time reconstructor. It takes the hit 
 
 The routed lane is in `runs/tully_lane.png`.
 
-The design is **not signed off**. The lane is routed, streamed to GDS and its whole sign-off run is recorded (run lane_full_3, see below). The chip is placed on the outline that the freeze netlist gives, has its clock trees and global routes and was being routed in detail when this state was recorded, so it has no GDS and no whole sign-off run yet. Every open item stands in `signoff/pending` with its figure.
+The design is **not signed off**. The lane `tully_lane` is signed off: its whole run gives SIGNOFF PASS (run lane_full_3, figures in `runs/signoff.csv`). The chip is placed on the outline that the freeze netlist gives and has its clock trees and global routes, but its detailed routing had not ended when this state was recorded, so it has no GDS and no whole sign-off run yet. Every open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen from this commit. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit (tully-ptr specification, section RTL freeze).
 
@@ -21,10 +21,11 @@ The RTL is frozen from this commit. A later change to `rtl/` needs a reason from
 | Sustained hit rate per end (`sustained_mhits`) | at least 16.6 M/s | 16.667 M/s | bench_ptr_prefix |
 | Latency, completing hit register to cluster input | at most 12, equal in every lane | 10 in each of the four lanes | `make latency` |
 | Core outline at freeze | 1.5 tall to wide, 53% | core 1717.92 x 2577.96 um (1.5006), die 2538.72 x 3402.00 um, 52.97% by the freeze netlist | `scripts/outline.py` on chip_cts_8 |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | lane: bench, coverage (100% lines, 98.5% branches) and mutants 30 of 30 and 19 of 20 pass; chip: see signoff/pending | mut_lane_work, function_ptr_freeze |
+| Function checks | bench, coverage 90%, mutants 85% and 70% | lane: bench, coverage (100% lines, 98.5% branches) and mutants (30 of 30, 19 of 20) pass; chip: bench 18 of 18, coverage (99% lines, 97.7% branches) and mutants (26 of 30, 16 of 20) pass | lane_full_3, function_ptr_freeze |
 | Scan shift | two chains within 5% | 5,056 cycles each, pass | `scripts/scan_shift.sh` on chip_cts_6 |
 | Four-state reset | no control output unknown | 206 ports over 1,199 cycles, none unknown | `scripts/four_state.sh` |
-| Sign-off | SIGNOFF PASS at both levels | lane: see lane_full_3; chip not reached | lane_full_3 |
+| Lane power at the workload | recorded | 2.503 mW, static IR drop 0.053% | lane_full_3 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks); chip not reached | lane_full_3 |
 
 Runs are listed in `runs/README.rst`, with a record of each.
 
