@@ -21,7 +21,7 @@ The RTL is frozen from this commit. A later change to `rtl/` needs a reason from
 | Sustained hit rate per end (`sustained_mhits`) | at least 16.6 M/s | 16.667 M/s | bench_ptr_prefix |
 | Latency, completing hit register to cluster input | at most 12, equal in every lane | 10 in each of the four lanes | `make latency` |
 | Core outline at freeze | 1.5 tall to wide, 53% | core 1717.92 x 2577.96 um (1.5006), die 2538.72 x 3402.00 um, 52.97% by the freeze netlist | `scripts/outline.py` on chip_cts_8 |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | lane: bench, coverage (100% lines, 98.5% branches) and mutants (30 of 30, 19 of 20) pass; chip: bench 18 of 18, coverage (99% lines, 97.7% branches) and mutants (26 of 30, 16 of 20) pass | lane_full_3, function_ptr_freeze |
+| Function checks | bench, coverage 90%, mutants 85% and 70% | lane: bench, coverage (100% lines, 98.5% branches) and mutants (30 of 30, 19 of 20) pass; chip: bench 18 of 18, coverage (99.1% lines, 97.8% branches) and mutants (26 of 30, 16 of 20) pass | lane_full_3, function_ptr_freeze |
 | Scan shift | two chains within 5% | 5,056 cycles each, pass | `scripts/scan_shift.sh` on chip_cts_6 |
 | Four-state reset | no control output unknown | 206 ports over 1,199 cycles, none unknown | `scripts/four_state.sh` |
 | Lane power at the workload | recorded | 2.503 mW, static IR drop 0.053% | lane_full_3 |
