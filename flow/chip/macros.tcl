@@ -30,18 +30,25 @@ proc place_macro {inst x y orientation} {
   place_inst -name [$inst getName] -location [list $x $y] -orientation $orientation -status FIRM
 }
 
+# macros whose edges meet keep a gap: the SRAMs' and the lanes' wells reach
+# their edges, and the kit's rules want 3.2 um of PWell between buried n-layer
+# regions (NBL.c) and 1.8 um between NWells of different nets (NW.b1);
+# abutting SRAMs and the calibration SRAMs on the lanes' edges broke both
+set macro_gap 5.28
+
 # south band: out16 at the east end and out32 beside it, mirrored so that their pins face the logic above
 set out16 [find_macro RM_IHPSG13_2P_512x16* out16]
 set out32 [find_macro RM_IHPSG13_2P_512x32* out32]
 set out16_x [expr {$east_edge - [width_of $out16]}]
 place_macro $out16 $out16_x $south_y0 MX
-place_macro $out32 [expr {floor($out16_x / 0.48) * 0.48 - [width_of $out32]}] $south_y0 MX
+place_macro $out32 [expr {floor($out16_x / 0.48) * 0.48 - $macro_gap - [width_of $out32]}] $south_y0 MX
 
 # middle band: cal A pins up at the bottom, cal B pins down on top, calibration logic between them
 set cal_a [find_macro RM_IHPSG13_1P_64x64* cal_a]
 set cal_b [find_macro RM_IHPSG13_1P_64x64* cal_b]
-place_macro $cal_a [expr {$east_edge - [width_of $cal_a]}] $middle_y0 MX
-place_macro $cal_b [expr {$east_edge - [width_of $cal_b]}] [expr {$middle_y0 + $middle_h - [height_of $cal_b]}] R0
+place_macro $cal_a [expr {$east_edge - [width_of $cal_a]}] [expr {$middle_y0 + $macro_gap}] MX
+place_macro $cal_b [expr {$east_edge - [width_of $cal_b]}] \
+  [expr {$middle_y0 + $middle_h - $macro_gap - [height_of $cal_b]}] R0
 
 # lanes stacked in pairs, ordered by the number in their names
 set lanes {}
@@ -91,6 +98,15 @@ foreach inst $macros {
     if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
         [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
       fail "$name overlaps [$other getName]"
+    }
+    # the gap between an SRAM's edge and its neighbour's; the lanes' own
+    # layouts abut with no well marker in the kit's deck, so two lanes may
+    if {[[$inst getMaster] getName] eq "tully_lane" && [[$other getMaster] getName] eq "tully_lane"} continue
+    set dx [expr {max([$box xMin] - [$other_box xMax], [$other_box xMin] - [$box xMax])}]
+    set dy [expr {max([$box yMin] - [$other_box yMax], [$other_box yMin] - [$box yMax])}]
+    if {max($dx, $dy) < round($macro_gap * $dbu) - 1} {
+      fail [format "%s is %.2f um from %s, less than %.2f" $name [expr {max($dx, $dy) / double($dbu)}] \
+        [$other getName] $macro_gap]
     }
   }
   puts [format "%-40s %-34s %-3s (%8.2f, %8.2f) - (%8.2f, %8.2f)" $name [[$inst getMaster] getName] \

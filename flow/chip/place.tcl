@@ -36,6 +36,13 @@ set_input_delay -clock clk 2.0 [get_ports scan_en]
 set_false_path -to [get_ports {scan_out[*]}]
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+# test_mode holds the clock muxes and the reset bypass by case analysis in every mode, so the repair
+# passes over its net, which sign-off's electrical check found at 2.7 ns of slew (run ptr_full_1): the
+# case is lifted for one more repair, which buffers that net, and set again
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max
