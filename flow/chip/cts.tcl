@@ -72,7 +72,19 @@ proc move_to_net {iterm net} {
 
 set ::dbu [$block getDbUnitsPerMicron]
 set clk_pad [$block findInst u_pad_clk]
-set pad_net [[$clk_pad findITerm p2c] getNet]
+
+# clock pad buffer
+# the pad's core pin drove the tree builder's 1 mm wire to the tree roots at 1.16 ns of slew, and the
+# buffer at its end took 1.4 ns that the early trunk did not see (run chip_groute_d), so a buf_16
+# under the pad takes over the pad's whole net
+set pad_pin [$clk_pad findITerm p2c]
+set pad_loads [lsearch -all -inline -not -exact [[$pad_pin getNet] getITerms] $pad_pin]
+lassign [iterm_xy $pad_pin] pad_x
+set pad_net [new_buffer clock_pad_buffer sg13g2_buf_16 $pad_x [expr {[[$block getCoreArea] yMax] / $::dbu - 5}] \
+  [$pad_pin getNet]]
+foreach iterm $pad_loads {
+  move_to_net $iterm $pad_net
+}
 set early_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tully_lane"} { lappend early_pins [$inst findITerm clk] }
