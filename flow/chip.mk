@@ -45,7 +45,8 @@ CHIP_INPUTS_report_7_global_route := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON
 	$(CHIP_BUILD)/7_global_route.odb
 CHIP_INPUTS_route := $(CHIP_FLOW)/route.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/7_global_route.odb
 CHIP_INPUTS_report_8_route := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/8_route.odb
-CHIP_INPUTS_final := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/weak_drivers.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/8_route.odb
+CHIP_INPUTS_final := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/weak_drivers.tcl \
+	$(CHIP_FLOW)/route_opens.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/8_route.odb
 CHIP_INPUTS_opens := $(CHIP_FLOW)/route_opens.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_eco.odb
 CHIP_INPUTS_report_9_final := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_final.odb
 
@@ -154,7 +155,9 @@ $(CHIP_BUILD)/8_route.odb: $(CHIP_BUILD)/route.inputs.sha
 $(CHIP_BUILD)/8_route.def: $(CHIP_BUILD)/8_route.odb ;
 
 # timing ECO on the extracted routes, one round a mode at eight threads: func isolates weak drivers and
-# repairs design rules, setup and hold, then shift repairs the hold misses that only its clocks show
+# repairs design rules, setup and hold, then shift repairs the hold misses that only its clocks show;
+# the nets of the func round's isolation buffers are routed before shift's extraction, since routed
+# after its hold round they moved three hold paths by 0.16 ns (run chip_final_10)
 $(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/final.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
 	set -e; previous=8_route; for mode in func shift; do \
@@ -164,6 +167,12 @@ $(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/final.inputs.sha
 			$(subst -threads 4,-threads 8,$(CHIP_OPENROAD)) $(CHIP_FLOW)/eco.tcl > $(CHIP_BUILD)/logs/9_eco_$$mode.log 2>&1 \
 			|| { rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_eco_$$mode.log; exit 1; }; \
 		previous=9_eco_$$mode; \
+		if [ $$mode = func ]; then \
+			CHIP_STAGE=9_eco_func CHIP_OPENS_OUT=9_eco_func_routed $(subst -threads 4,-threads 8,$(CHIP_OPENROAD)) \
+				$(CHIP_FLOW)/route_opens.tcl > $(CHIP_BUILD)/logs/9_eco_func_opens.log 2>&1 \
+				|| { rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_eco_func_opens.log; exit 1; }; \
+			previous=9_eco_func_routed; \
+		fi; \
 	done
 	cp $(CHIP_BUILD)/9_eco_shift.odb $@
 

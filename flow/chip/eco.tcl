@@ -96,8 +96,13 @@ set_global_routing_layer_adjustment Metal2-Metal3 0.2
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -start_incremental
 if {$mode eq "func"} {
+  # the smallest buffers and the delay cells are barred from design and setup repair: repair_design
+  # took buf_1 as fanout buffer on the setup-critical selection path, at 366 fF, and with buf_1 and
+  # buf_2 barred it took dlygate4sd3_1 (runs chip_final_10 and chip_final_10b)
+  set_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
   repair_design -slew_margin 10 -cap_margin 10
   repair_timing -setup -setup_margin 0.03 -max_utilization 85 -repair_tns 100
+  unset_dont_use [get_lib_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate*}]
 }
 repair_timing -hold -hold_margin 0.03 -max_utilization 85
 global_connect

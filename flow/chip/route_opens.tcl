@@ -31,15 +31,16 @@ foreach net [$block getNets] {
 puts "[llength $opens] nets without wires: [lrange $opens 0 9]"
 # a fresh global route gives every net its guides; the detailed router keeps the wires that are there
 # and routes the nets that have none
-global_route -verbose -allow_congestion -critical_nets_percentage 10
-
-set route_args [list -output_drc $reports/${out}_drc.rpt -output_maze $build/logs/${out}_maze.log -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp
+if {[llength $opens]} {
+  global_route -verbose -allow_congestion -critical_nets_percentage 10
+  set route_args [list -output_drc $reports/${out}_drc.rpt -output_maze $build/logs/${out}_maze.log -verbose 1]
   detailed_route {*}$route_args
-  incr rounds
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp
+    detailed_route {*}$route_args
+    incr rounds
+  }
 }
 check_antennas -report_file $reports/antennas_$out.rpt
 
