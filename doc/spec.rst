@@ -454,7 +454,7 @@ Each edge has one ``VDD`` and ``VSS`` pair and one ``IOVDD`` and ``IOVSS`` pair,
 Floorplan
 ---------
 
-The core is 1.5 times as tall as wide and is sized for 53% utilization, counting every standard cell of both levels and all twelve SRAMs over the core area. The SRAMs take 1.11 mm2. At about 20 um2 per cell, the 31,000 estimated cells take 0.63 mm2, so the core needs about 3.3 mm2. The first estimate is 1,500 x 2,250 um (3.375 mm2). The exact outline is fixed at RTL freeze from the freeze netlist, and the bands below scale with it. It counts the chip's synthesized cells once its flip-flops have their scan twins, and each lane's cells as routed, since a lane enters the chip as a hardened block. At freeze that gives a core of 1,717.92 x 2,577.96 um and a die of 2,538.72 x 3,402.00 um (``scripts/outline.py``). The synthesized netlists alone, without scan and the lanes' tree and repair cells, would give 1,621.44 x 2,434.32 um.
+The core is 1.5 times as tall as wide and is sized for 53% utilization, counting every standard cell of both levels and all twelve SRAMs over the core area. The SRAMs take 1.11 mm2. At about 20 um2 per cell, the 31,000 estimated cells take 0.63 mm2, so the core needs about 3.3 mm2. The first estimate is 1,500 x 2,250 um (3.375 mm2). The exact outline is fixed at RTL freeze from the freeze netlist, and the bands below scale with it. It counts the chip's synthesized cells once its flip-flops have their scan twins, and each lane's cells as routed, since a lane enters the chip as a hardened block. At freeze that gave a core of 1,717.92 x 2,577.96 um and a die of 2,538.72 x 3,402.00 um (``scripts/outline.py``), and after the changes below 1,723.68 x 2,585.52 um and 2,544.48 x 3,409.56 um. The synthesized netlists alone, without scan and the lanes' tree and repair cells, would give 1,621.44 x 2,434.32 um.
 
 The bands run from south to north. The west part of every band is the spine column, 300 um wide, and the east part ends 40 um short of the east core edge.
 
@@ -562,3 +562,17 @@ RTL freeze
 ----------
 
 The RTL is frozen from the commit that declares it in the README. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. The last changes before the freeze came from the chip's runs: the cluster unit's oldest-entry prefixes were rebuilt in five levels after a 32-stage ripple missed the clock behind the clock tree, and the configuration unit's calibration end and direction got a reset after the four-state simulation found them unknown.
+
+Two changes came after the freeze, both in the cluster unit and both from timing reports, with the function and the latency unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Each side's member fields are gathered from the registered picks while the charge comparison runs, and the best member then selects one of three words
+     - the selection path from ``r_below_older`` to ``s_fields`` missed setup by 1.755 ns at sign-off (run ptr_full_1): the decision fanned out to all 32 entries' 36 field bits across the west logic column
+   * - The mask of entries before the oldest is kept step by step with the head, instead of a prefix OR of the head
+     - synthesis mapped the five-level prefix back to a 26-stage ripple, whose path from the output queue's room flag missed setup by 1.46 ns after global routing (run chip_groute_d)
+
+The first change was proved equal to the frozen RTL by a sequential equivalence check in Yosys (which fails on a swapped selection); the second keeps a state invariant, which an assertion in the RTL checks in every simulation and which the cluster unit's test fails on a broken wrap. With the new netlist the outline at 53% grows to a core of 1,723.68 x 2,585.52 um and a die of 2,544.48 x 3,409.56 um.

@@ -168,6 +168,8 @@ module cluster_unit (
   logic [1:0]  best_member;
   logic        best_below;
   logic        best_above;
+  logic [35:0] below_fields;
+  logic [35:0] above_fields;
   logic [35:0] best_fields;
   logic [6:0]  sum_below;
   logic [6:0]  sum_above;
@@ -427,17 +429,26 @@ module cluster_unit (
   assign after_select = {read_select[Size-2:0], read_select[Size-1]};
   assign head_odd = |(read_select & {(Size / 2){2'b10}});
 
-  // prefix OR in five levels, since a 32-stage ripple missed the clock after the tree
+  // the entries before the oldest, kept step by step with the head: synthesis mapped the five-level
+  // prefix OR of the head back to a 26-stage ripple, which missed the clock after global routing
   always_comb begin
-    logic [Size-1:0] seen;
+    before_next = before_oldest;
+    if (leave) begin
+      before_next = oldest[Size-1] ? '0 : {before_oldest[Size-2:0], 1'b1};
+    end
+  end
 
-    seen = head_select;
-    for (int span = 1; span < Size; span = span * 2) begin
-      for (int i = Size - 1; i >= span; i--) begin
-        seen[i] = seen[i] || seen[i - span];
+  always @(posedge gated_clk) begin
+    if (rst_n) begin
+      logic seen;
+
+      seen = 1'b0;
+      for (int i = 0; i < Size; i++) begin
+        seen = seen || oldest[i];
+        assert (before_oldest[i] == !seen)
+          else $error("before_oldest does not mark the entries before the oldest");
       end
     end
-    before_next = ~seen;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -688,18 +699,29 @@ module cluster_unit (
   assign best_below = (best_member != 2'd0) && ((best_member == 2'd1) == r_below_older);
   assign best_above = (best_member != 2'd0) && ((best_member == 2'd1) != r_below_older);
 
+  // each side's member fields, gathered from the registered picks while the
+  // charge comparison decides the best member, so that the decision only
+  // selects between three words
   always_comb begin
-    best_fields = {r_position, r_time};
-    if (best_member != 2'd0) begin
-      best_fields = '0;
-      if ((best_below && r_below_left) || (best_above && r_above_left)) begin
-        best_fields = {q_position, q_time};
+    below_fields = r_below_left ? {q_position, q_time} : '0;
+    above_fields = r_above_left ? {q_position, q_time} : '0;
+    for (int i = 0; i < Size; i++) begin
+      if (r_pick_below[i]) begin
+        below_fields = below_fields | {entry_position[i], entry_time[i]};
       end
-      for (int i = 0; i < Size; i++) begin
-        if ((best_below && r_pick_below[i]) || (best_above && r_pick_above[i])) begin
-          best_fields = best_fields | {entry_position[i], entry_time[i]};
-        end
+      if (r_pick_above[i]) begin
+        above_fields = above_fields | {entry_position[i], entry_time[i]};
       end
+    end
+  end
+
+  always_comb begin
+    if (best_below) begin
+      best_fields = below_fields;
+    end else if (best_above) begin
+      best_fields = above_fields;
+    end else begin
+      best_fields = {r_position, r_time};
     end
   end
 
