@@ -608,10 +608,18 @@ module tully_ptr_tb;
 
   // reset
 
+  // rst_n falls once with test_mode high and before the first clock edge, so that every asynchronous
+  // reset sees the edge straight from the pin. A two-state simulator resets an edge-triggered register
+  // only on that edge or on a clock edge, and a register behind a closed clock gate gets neither.
   task automatic power_on_reset();
-    rst_n = 1'b0;
+    rst_n = 1'b1;
+    test_mode = 1'b1;
     tx_lenient = 1;
-    #150.0;
+    #1.0;
+    rst_n = 1'b0;
+    #1.0;
+    test_mode = clocks_follow_core;
+    #148.0;
     if (tx_frame !== 1'b0 || tx_data !== 8'h00)
       fail("tx_frame or tx_data not low during reset");
     if (status !== 2'b00)
