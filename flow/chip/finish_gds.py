@@ -85,6 +85,41 @@ def fill(into, region, cell, size, pitch, margin):
     return left
 
 
+# fill strips along the free routing corridors that squares can't use, as the rules allow:
+# 1.0 um wide at least (MFil.a1), at most 5.0 um long so that no strip's box exceeds MFil.a2,
+# and 0.42 um apart (MFil.b); strips that miss a rule at odd corners are dropped
+def strips(region, vertical):
+    step, length, half = um(5.42), um(5.0), um(0.5)
+    rows = pya.Region()
+    columns = pya.Region()
+    for start in range(die.bottom - die.bottom % step, die.top, step):
+        rows.insert(pya.Box(die.left, start, die.right, start + length))
+    for start in range(die.left - die.left % step, die.right, step):
+        columns.insert(pya.Box(start, die.bottom, start + length, die.top))
+    tiles = pya.TilingProcessor()
+    tiles.dbu = layout.dbu
+    tiles.threads = THREADS
+    tiles.tile_size(250.0, 250.0)
+    tiles.tile_border(10.0, 10.0)
+    tiles.input("room", region)
+    tiles.input("along", rows if vertical else columns)
+    tiles.input("across", columns if vertical else rows)
+    found = pya.Region()
+    tiles.output("found", found)
+    tiles.var("half", half)
+    tiles.var("longer", length + 1)
+    tiles.var("space", um(0.42))
+    tiles.var("width", um(1.0))
+    tiles.var("border", um(10.0))
+    tiles.queue("var frame = _tile.sized(border); var pieces = (room & frame & along).sized(-half).sized(half); "
+                "var wide = pieces.with_bbox_max(longer, nil, false); "
+                "pieces = (pieces.with_bbox_max(nil, longer, false) + (wide & across).sized(-half).sized(half)).merged; "
+                "pieces = pieces - pieces.interacting((pieces.space_check(space) + pieces.width_check(width)).polygons(1)); "
+                "_output(found, pieces.rectilinear & _tile)")
+    tiles.execute("fill strips")
+    return found.merged()
+
+
 def count_markers(report, inside):
     database = pya.ReportDatabase("markers")
     database.load(report)
@@ -171,27 +206,35 @@ say(f"activ and gatpoly: {mm2(feol_room):.3f} mm2 open")
 # in narrow gaps; a layer that can't reach 42% takes the 3.6 um pitch (0.6 um apart, as MFil.b
 # allows), and the deck judges it. On the routed chip (run chip_final_10a) Metal2 reached 31.6% of
 # the die at the 4.0 um pitch, under the 35% of M2.j, with windows over the logic column under 25%.
-# the small squares keep half the large pitch's gap from the large ones, since a thinner margin
-# leaves a mesh between the squares that takes a minute to search and holds nothing
+# later fill keeps 0.42 um (MFil.b) or half the large pitch's gap from the large squares, whichever is
+# more, since a thinner margin leaves a mesh between the squares that takes a minute to search and holds nothing
 target = 0.42 * die.area()
 for number in (8, 10, 30, 50, 67):
     room, covered = free_area(metal_room - drawn([(number, 23), (number, 24)]) - drawn([(26, 0)]).sized(um(1.0)),
                               [(number, 0), (number, 2)], 0.42)
     large = pattern(f"{TOP}_fill_{number}_large", [((number, 22), (0.0, 0.0, 3.0, 3.0))])
-    small = pattern(f"{TOP}_fill_{number}_small", [((number, 22), (0.0, 0.0, 1.2, 1.2))])
     layer = layout.create_cell(f"{TOP}_fill_{number}")
     # Metal2 and Metal3 carry the logic column's wiring, and its 800 um windows fell under the 25% of
     # MFil.h at any wider pitch (run chip_final_10a), so they take the densest pitch throughout
     for pitch in ((3.6,) if number in (10, 30) else (5.0, 4.5, 4.2, 4.0, 3.8, 3.6)):
         layer.clear_insts()
-        left = fill(layer, room, large, (3.0, 3.0), (pitch, pitch), (pitch - 3.0) / 2)
+        left = fill(layer, room, large, (3.0, 3.0), (pitch, pitch), max((pitch - 3.0) / 2, 0.42))
         filled = sum(instance.cell_inst.size() for instance in layer.each_inst()) * um(3.0) ** 2
         if covered + filled >= target:
             break
-    fill(layer, left, small, (1.2, 1.2), (1.8, 1.8), 0.6)
+    # squares on the fixed grid miss most corridors between the logic column's wires, which left windows
+    # there under MFil.h, so the corridors of metal2 and metal3 take strips instead of small squares
+    if number in (10, 30):
+        corridors = strips(left, number == 10)
+        layer.shapes(layout.layer(number, 22)).insert(corridors)
+        extra = f", {corridors.area() / die.area() * 100:.2f}% in {corridors.count()} strips"
+    else:
+        small = pattern(f"{TOP}_fill_{number}_small", [((number, 22), (0.0, 0.0, 1.2, 1.2))])
+        fill(layer, left, small, (1.2, 1.2), (1.8, 1.8), 0.6)
+        extra = ""
     fill_cell.insert(pya.CellInstArray(layer.cell_index(), pya.Trans()))
     say(f"metal {number}: {mm2(room):.3f} mm2 open, {covered / die.area() * 100:.2f}% drawn, "
-        f"{filled / die.area() * 100:.2f}% in large squares at a {pitch} um pitch")
+        f"{filled / die.area() * 100:.2f}% in large squares at a {pitch} um pitch{extra}")
 
 # topmetal1 and topmetal2
 # plates 3.05 um apart, as in the kit's own fill, whose notes say that 3.0 exactly gives stray markers
