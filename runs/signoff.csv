@@ -8,7 +8,7 @@ tully_lane,exceptions,7
 tully_lane,hold_slack_ns,0.037072
 tully_lane,max_delays_ns,8
 tully_lane,period_ns,8.333
-tully_lane,power_mw,2.50258
+tully_lane,power_mw,2.50262
 tully_lane,setup_slack_ns,0.305395
 tully_lane,synth_cells,8772
 tully_lane,timed_endpoints,5797

@@ -126,6 +126,10 @@ detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas sg13g2_antennanp
+  # the diode nets' new guides come from repair_antennas without -allow_congestion, which the detailed
+  # router refuses when the ECO's route is congested (DRT-0352, run chip_final_f), so a fresh global
+  # route gives every net its guides again; the router keeps the wires that are there
+  global_route -allow_congestion -critical_nets_percentage 10
   detailed_route {*}$route_args
   incr rounds
 }

@@ -38,6 +38,7 @@ if {[llength $opens]} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp
+    global_route -allow_congestion -critical_nets_percentage 10
     detailed_route {*}$route_args
     incr rounds
   }
