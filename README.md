@@ -8,7 +8,9 @@ The routed lane is in `runs/tully_lane.png`.
 
 The design is **not signed off**. The lane `tully_lane` is signed off: its whole run gives SIGNOFF PASS (runs lane_full_3 and lane_full_4, figures in `runs/signoff.csv`). The chip is placed on the outline that the freeze netlist gives, routed, repaired by a timing ECO on its extracted routes, streamed to GDS with its seal ring and fill, and judged by a whole sign-off run (ptr_full_1), which ends SIGNOFF OPEN: 24 checks pass (LVS, equiv, rtl, power, IR, levels among them), 4 are N/A and 6 are open; its misses stand in `signoff/pending` with their figures, the largest a setup miss of -1.755 ns on the cluster unit's selection path.
 
-Known weaknesses, besides the open sign-off items: `make signoff` has not run from a clean checkout (its steps ran one at a time on the built tree, `runs/make_signoff.rst`); the chip SDC sets no fanout limit, which the ECO sets for itself; the ECO places its own buffers before its incremental global route, so their nets need `flow/chip/route_opens.tcl`, and its repair sees no wire on the nets it makes until the next extraction, which left buf_1 fanout buffers on long nets; the span computation in `flow/chip/weak_drivers.tcl` and the antenna loop in the route, ECO and open-net scripts are repeated rather than shared; the flows read the kit's standard-cell Liberty (0.1.4) and sign-off the platform's copy (0.1.3).
+Since that run, the cluster unit's RTL has two changes with timing reports as their reasons (tully-ptr specification, section RTL freeze), and the flow has gaps between abutting macros, a repaired test_mode net, a clock pad buffer, strips of Metal2 and Metal3 fill, and a reworked ECO; the bench's power-on reset now gives every asynchronous reset a falling edge, which made the gatesim check pass on the last final netlist (probe run gs_probe). The lane's whole run was repeated for the changed bench and RTL (lane_full_5, SIGNOFF PASS). The chip's new pass (run chip_f, `runs/chip_rework.rst`) reached -1.404 ns of setup at global route, against -1.665 ns before, but its ECO's final database shows -4.059 ns in the flow's extraction on two detoured nets, not yet traced; it has had no GDS or sign-off run, so the chip's sign-off figures below are still those of ptr_full_1 on the frozen RTL, and `build/tully_ptr` must be rebuilt from the current RTL before the next sign-off run.
+
+Known weaknesses, besides the open sign-off items: the bench's power-on step raises test_mode for 2 ns so that a two-state simulator sees the reset edge, which a board with test_mode tied low does not apply; `make signoff` has not run from a clean checkout (its steps ran one at a time on the built tree, `runs/make_signoff.rst`); the chip SDC sets no fanout limit, which the ECO sets for itself; the ECO places its own buffers before its incremental global route, so their nets need `flow/chip/route_opens.tcl`, and its repair sees no wire on the nets it makes until the next extraction, which left buf_1 fanout buffers on long nets; the span computation in `flow/chip/weak_drivers.tcl` and the antenna loop in the route, ECO and open-net scripts are repeated rather than shared; the flows read the kit's standard-cell Liberty (0.1.4) and sign-off the platform's copy (0.1.3).
 
 The RTL is frozen from this commit. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit (tully-ptr specification, section RTL freeze).
 
