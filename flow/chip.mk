@@ -35,11 +35,11 @@ CHIP_INPUTS_floorplan := $(CHIP_FLOW)/floorplan.tcl $(CHIP_FLOW)/pads.tcl \
 	$(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_LANE_DB) $(CHIP_BUILD)/1_synth.v
 CHIP_INPUTS_macros := $(CHIP_FLOW)/macros.tcl $(CHIP_FLOW)/bands.tcl $(CHIP_COMMON) $(CHIP_BUILD)/2_floorplan.odb
 CHIP_INPUTS_pdn := $(CHIP_FLOW)/pdn.tcl $(CHIP_COMMON) $(CHIP_BUILD)/3_macros.odb
-CHIP_INPUTS_place := $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/scan.tcl $(CHIP_FLOW)/bands.tcl $(CHIP_FLOW)/constraints.tcl \
+CHIP_INPUTS_place := $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/rebuffer_chains.tcl $(CHIP_FLOW)/scan.tcl $(CHIP_FLOW)/bands.tcl $(CHIP_FLOW)/constraints.tcl \
 	$(CHIP_COMMON) $(CHIP_BUILD)/4_pdn.odb
 CHIP_INPUTS_report := $(CHIP_FLOW)/report.tcl $(CHIP_FLOW)/picture.py $(CHIP_COMMON) $(CHIP_BUILD)/5_place.odb
-CHIP_INPUTS_cts := $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/shift_hold.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/5_place.odb
-CHIP_INPUTS_global_route := $(CHIP_FLOW)/global_route.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/6_cts.odb
+CHIP_INPUTS_cts := $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/rebuffer_chains.tcl $(CHIP_FLOW)/shift_hold.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/5_place.odb
+CHIP_INPUTS_global_route := $(CHIP_FLOW)/global_route.tcl $(CHIP_FLOW)/rebuffer_chains.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/6_cts.odb
 CHIP_INPUTS_report_6_cts := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/6_cts.odb
 CHIP_INPUTS_report_7_global_route := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
 	$(CHIP_BUILD)/7_global_route.odb

@@ -291,42 +291,8 @@ report_tns
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100
 
-# setup repair strings rebuffer cells along side paths, so chains of three or more go again and a
-# second pass may only resize, swap and clone
-proc rebuffer_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
-      if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
-        return [[lindex $loads 0] getInst]
-      }
-    }
-  }
-  return ""
-}
-set next_of {}
-set has_previous {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  set next [rebuffer_load $inst]
-  if {$next ne ""} {
-    dict set next_of $inst $next
-    dict set has_previous $next 1
-  }
-}
-set chained {}
-foreach start [dict keys $next_of] {
-  if {[dict exists $has_previous $start]} continue
-  set chain [list $start]
-  while {[dict exists $next_of [lindex $chain end]]} { lappend chain [dict get $next_of [lindex $chain end]] }
-  if {[llength $chain] >= 3} { lappend chained {*}[lmap inst $chain {$inst getName}] }
-}
-puts "[llength $chained] buffers in rebuffer chains"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100 -skip_buffering
-}
+source $flow_dir/rebuffer_chains.tcl
+remove_rebuffer_chains estimate_parasitics -placement
 
 # most hold misses are at SRAM inputs, which the fast corner gives up to 0.9 ns of hold. Delay cells may
 # not take setup slack, since one on a shared input pin had cost a 13 ns cluster path 1.3 ns

@@ -119,6 +119,12 @@ dict for {name net} $touched {
 }
 puts "ECO $mode: [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental -verbose -allow_congestion -critical_nets_percentage 10
+# the incremental route sees the routed wires as full gcells, and in the west logic column it sent
+# rerouted nets on long detours: the nor4_2 net on the worst path of run chip_f went from 230 to about
+# 900 um, a clock split net of 282 um span to 2,456 um, and 161 rerouted nets ran longer than twice
+# their span plus 50 um (-4.059 ns after the ECO against -2.01 before it); a fresh global route gives
+# every net guides from the whole design's demand, and the detailed router keeps the wires that are there
+global_route -allow_congestion -critical_nets_percentage 10 -congestion_report_file $reports/congestion_$out.rpt
 
 # detailed route of the touched nets and antenna rounds
 set route_args [list -output_drc $reports/${out}_drc.rpt -output_maze $build/logs/${out}_maze.log -verbose 1]

@@ -86,6 +86,8 @@ report_tns
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100
+source $flow_dir/rebuffer_chains.tcl
+remove_rebuffer_chains
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 detailed_placement
 global_route -end_incremental -verbose -allow_congestion -critical_nets_percentage 10 -congestion_report_file $build/reports/congestion_global_route_repair.rpt

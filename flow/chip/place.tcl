@@ -52,42 +52,8 @@ report_tns
 repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100
 repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100
 
-# repair can string dozens of buffers along a side path and then fail on it, so chains of three or more
-# rebuffer cells go again, and a last pass may only resize, swap and clone
-proc rebuffer_load {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set loads [lsearch -all -inline -not -exact [[$iterm getNet] getITerms] $iterm]
-      if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
-        return [[lindex $loads 0] getInst]
-      }
-    }
-  }
-  return ""
-}
-set next_of {}
-set has_previous {}
-foreach inst [$block getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  set next [rebuffer_load $inst]
-  if {$next ne ""} {
-    dict set next_of $inst $next
-    dict set has_previous $next 1
-  }
-}
-set chained {}
-foreach start [dict keys $next_of] {
-  if {[dict exists $has_previous $start]} continue
-  set chain [list $start]
-  while {[dict exists $next_of [lindex $chain end]]} { lappend chain [dict get $next_of [lindex $chain end]] }
-  if {[llength $chain] >= 3} { lappend chained {*}[lmap inst $chain {$inst getName}] }
-}
-puts "[llength $chained] buffers in rebuffer chains"
-if {[llength $chained]} {
-  remove_buffers {*}$chained
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100 -skip_buffering
-}
+source $flow_dir/rebuffer_chains.tcl
+remove_rebuffer_chains estimate_parasitics -placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
