@@ -92,8 +92,16 @@ if {$mode eq "func"} {
   }
 }
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2-Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+# no reserve on any layer: the global router counts the routed wires as obstacles, so in the west logic
+# column it saw gcells of two to four free tracks and sent rerouted nets on long detours. With the
+# reserve of the global-route stage (0.2 and 0.1), the nor4_2 net on the worst path of run chip_f went
+# from 230 to about 900 um and a clock split net of 282 um span to 2,456 um (-4.059 ns after the ECO
+# against -2.01 before it). A fresh global route after the incremental one made it worse (287 nets
+# longer than twice their span plus 50 um), and guides over each net's pin box left the detailed router
+# at 2,300 violations after five passes; without the reserve the incremental route's overflow fell from
+# 57 to 26 (run chip_f_eco_i0)
+set_global_routing_layer_adjustment Metal2-Metal3 0.0
+set_global_routing_layer_adjustment Metal4-Metal5 0.0
 global_route -start_incremental
 if {$mode eq "func"} {
   # the smallest buffers and the delay cells are barred from design and setup repair: repair_design
@@ -119,12 +127,6 @@ dict for {name net} $touched {
 }
 puts "ECO $mode: [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental -verbose -allow_congestion -critical_nets_percentage 10
-# the incremental route sees the routed wires as full gcells, and in the west logic column it sent
-# rerouted nets on long detours: the nor4_2 net on the worst path of run chip_f went from 230 to about
-# 900 um, a clock split net of 282 um span to 2,456 um, and 161 rerouted nets ran longer than twice
-# their span plus 50 um (-4.059 ns after the ECO against -2.01 before it); a fresh global route gives
-# every net guides from the whole design's demand, and the detailed router keeps the wires that are there
-global_route -allow_congestion -critical_nets_percentage 10 -congestion_report_file $reports/congestion_$out.rpt
 
 # detailed route of the touched nets and antenna rounds
 set route_args [list -output_drc $reports/${out}_drc.rpt -output_maze $build/logs/${out}_maze.log -verbose 1]
