@@ -185,9 +185,8 @@ $(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/opens.inputs.sha
 $(CHIP_BUILD)/9_final.def: $(CHIP_BUILD)/9_final.odb ;
 
 # stream, then seal ring and fill
-# finish_gds.sh fails on any marker of the kit's density deck; the routed chip keeps four Metal2 and two
-# Metal3 windows under 25% over the logic column (run chip_final_10), which sign-off's drc judges with
-# the same deck, so that miss alone leaves the GDS in place and is printed; any other failure stops
+# finish_gds.sh fails on any marker of the kit's density deck, and the stage fails with it: with the fill
+# strips along the Metal2 and Metal3 corridors the chip's GDS passed the deck whole (run chip_final_f2)
 # the technology file lists its LEFs relative to the DEF's folder, so it is generated for build/tully_ptr;
 # the SRAMs' bit-cell frame cells are empty in the kit's GDS, as the stock platform allows for them
 CHIP_KIT := $(PDK_ROOT)/ihp-sg13g2
@@ -217,9 +216,7 @@ $(CHIP_BUILD)/8_final.gds: $(CHIP_BUILD)/gds.inputs.sha
 		-r $(FLOW_HOME)/util/def2stream.py > $(CHIP_BUILD)/logs/gds.log 2>&1 \
 		|| (tail -30 $(CHIP_BUILD)/logs/gds.log; exit 1)
 	bash $(CHIP_FLOW)/finish_gds.sh $(CHIP_BUILD)/objects/8_streamed.gds $(CHIP_BUILD)/objects/8_final.gds $(CHIP_BUILD)/gds_work \
-		> $(CHIP_BUILD)/logs/finish_gds.log 2>&1 || { tail -30 $(CHIP_BUILD)/logs/finish_gds.log; \
-		tail -2 $(CHIP_BUILD)/logs/finish_gds.log | tr '\n' ' ' | grep -q '^miss: density markers in .* GDS FINISH FAIL $$' || exit 1; \
-		echo "the density deck's markers stand, for sign-off's drc to judge: see $(CHIP_BUILD)/logs/finish_gds.log"; }
+		> $(CHIP_BUILD)/logs/finish_gds.log 2>&1 || { tail -30 $(CHIP_BUILD)/logs/finish_gds.log; exit 1; }
 	mv $(CHIP_BUILD)/objects/8_final.gds $@
 
 # picture of the final chip for the run records

@@ -236,5 +236,125 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - flat_timing_final.rst
+   * - chip_groute_f
+     - tully_ptr
+     - form A RTL with the kept mask, clock pad buffer, macro gaps; global route with setup and hold repair
+     - -1.404
+     - -19.002
+     - -0.026
+     - 0
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_route_f
+     - tully_ptr
+     - detailed routing of chip_groute_f, extracted
+     - -2.01
+     - -54.71
+     - -0.61
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - chip_final_f
+     - tully_ptr
+     - timing ECO on chip_route_f with the incremental route at the stage reserve; flow extraction
+     - -4.059
+     - -37.9
+     - -0.052
+     - 57 in the ECO route
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - chip_f_eco_fresh
+     - tully_ptr
+     - ECO func round on chip_route_f with a fresh global route after the incremental one; stopped
+     - not extracted
+     - not extracted
+     - not extracted
+     - 646 congested gcells
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_f_eco_box
+     - tully_ptr
+     - ECO func round on chip_route_f with guides over each net's pin box; stopped in detailed routing
+     - not extracted
+     - not extracted
+     - not extracted
+     - not run
+     - 2,325 router violations after five passes
+     - not recorded
+     - chip_rework.rst
+   * - chip_final_f2
+     - tully_ptr
+     - timing ECO on chip_route_f, incremental route with no reserve (func round chip_f_eco_i0, then shift), GDS; flow extraction
+     - -2.480
+     - -16.611
+     - 0.031
+     - 26 in the func round
+     - 0 router violations; density deck clean (GDS FINISH PASS)
+     - not recorded
+     - chip_rework.rst
+   * - chip_groute_g
+     - tully_ptr
+     - chip_groute_f with rebuffer chains removed after the global-route repair
+     - -0.892
+     - -17.262
+     - -0.026
+     - 0
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_route_g
+     - tully_ptr
+     - detailed routing of chip_groute_g (182 minutes, 426 antenna diodes); not extracted, no ECO yet
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - lane_full_5
+     - tully_lane
+     - whole sign-off run on the bench with the power-on step, SIGNOFF PASS
+     - +0.305
+     - 0
+     - 0.037
+     - 0
+     - 0
+     - 173,141
+     - signoff.csv
+   * - ptr_full_2
+     - tully_ptr
+     - whole sign-off run on chip_final_f2, SIGNOFF FAIL (24 pass; open slack, electrical, clocks, drc, routing; rtl fails)
+     - -2.302
+     - -11.361
+     - 0.059
+     - 0
+     - one Metal2 space (M2.b) at (1224.96, 2000.29) um; density and well spacing clean
+     - 722,510
+     - chip_rework.rst
+   * - rtl_check
+     - tully_ptr
+     - sign-off rtl check alone, with a [[retimed]] entry for u_cluster.before_oldest[0]; result unchanged (350 registers), entry not kept
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - final_f2
+     - both
+     - flat timing on lane_full_5 and ptr_full_2
+     - -2.302
+     - -11.361
+     - 0.037
+     - not run
+     - not run
+     - not recorded
+     - flat_timing_final_f2.rst
 
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_final_10). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_final_f2). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).

@@ -71,3 +71,46 @@ The next pass, run chip_f
 Run chip_f took form A with the kept mask, the clock pad buffer, the macro gaps, the test_mode repair and the reworked ECO from synthesis to the ECO's final database (``make chip-final``, build folder build/chip_f). Detailed routing took 98 minutes and ended clean; its extracted setup was -2.01 ns (TNS -54.7), hold -0.61 ns. The ECO's first form stopped in its antenna round with DRT-0352: repair_antennas routes the diode nets without ``-allow_congestion``, and the detailed router refuses guides from a congested route. A fresh global route with ``-allow_congestion`` now follows each antenna repair (``flow/chip/eco.tcl``, ``flow/chip/route_opens.tcl``), and the second form ran through; its repair estimate ended at -0.152 ns before routing its edits.
 
 The flow's extraction of 9_final then gave setup -4.059 ns (TNS -37.9 ns) at the slow corner and hold -0.052 ns at the fast one; shift mode met setup. The worst path runs from an entry's field flop to ``q_seed_ghost`` through a nand4_1 and a nor4_2 that each drive about 0.17 pF at 2.6 to 3.0 ns of slew, although their loads lie 30 um and 155 um away: their nets were routed with long detours in one of the ECO's later route steps. This was found at the end of the session and not traced further; the pass has had no GDS or sign-off run, and the last whole sign-off run remains ptr_full_1 on the frozen RTL.
+
+Detours in the ECO's routes
+---------------------------
+
+The nets of chip_f's worst path were traced through the stage databases by their DEF wiring (the length of every segment against the span of the net's cells). In 8_route the nor4_2's net ran 230 um for a span of 157 um; in the ECO's func round it ran from x 345 um to x 692 um and back, about 900 um, and it kept that wiring to 9_final. The round had rerouted 1,748 nets, 82 of them longer than twice their span plus 50 um (65 mm of excess wire), and 79 of its 814 new nets the same, among them clock split nets of 282 um span routed over 2,456 um. The global router counts the routed wires as obstacles: its congestion report shows gcells of two to four free tracks in the west logic column, and the incremental route finished with 57 overflows.
+
+Three ways of routing the ECO's nets were tried on chip_f's routed database, each in its own run of the func round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Guides of the rerouted nets
+     - Result
+   * - chip_f_eco_fresh
+     - the incremental route, then a fresh global route of every net
+     - 287 rerouted nets longer than twice their span plus 50 um (288 mm of excess wire); stopped after the func round
+   * - chip_f_eco_box
+     - the incremental route, then guides over each net's pin box, widened by two gcells, on every layer
+     - the detailed router still had 2,325 violations after five passes (25 minutes); stopped
+   * - chip_f_eco_i0
+     - the incremental route with no reserve on any layer (the global-route stage keeps 0.2 and 0.1)
+     - overflow 26; 77 rerouted nets over twice their span plus 50 um (58 mm); routed clean, three antenna rounds; setup -2.50 ns, TNS -13.9 ns by the flow's extraction after the func round
+
+The third is the ECO's form now (``flow/chip/eco.tcl``). It removes few detours: the worst path after its func round runs from an entry's field flop to ``q_seed_ghost`` through a chain of a22oi_1 and o21ai_1 cells at 0.3 to 0.6 ns each. The ECO's own repair estimate does not see these wires until the next extraction, which is the weakness that remains.
+
+Rebuffer chains at global route (run chip_g)
+--------------------------------------------
+
+chip_f's worst path at global route (-1.404 ns, calibration unit) held 40 buf_1 rebuffer cells in a row, 4.8 ns, strung by the global-route stage's setup repair. Placement and the clock-tree stage already removed such chains; the global-route stage now does too, through one shared procedure (``flow/chip/rebuffer_chains.tcl``). Run chip_g repeated chip_f from placement with that change: 153 chained buffers went, and global route gave setup -0.892 ns (TNS -17.26 ns) at the slow corner and hold -0.026 ns at the fast one. Its worst paths are the cluster unit's ghost and seed checks, about 60 gates deep, launched from the arrival registers 1.1 ns later than the capturing entry flops are clocked (the arrival registers hang behind a second clock gate on a leaf of the entry-fill tree).
+
+chip_g's detailed routing ended its first pass clean after 47 minutes; the antenna round then put in 426 diodes, and the second pass stayed near 90 violations (shorts and spacing on Metal2, most of them against VDD in the configuration unit near x 900 to 920 um, y 1,660 to 1,730 um) for four slow passes of 25 minutes each. It reached 3 violations at 19:39 of the session, too late for an ECO, GDS and sign-off run in the session, so the sign-off run below is on chip_f.
+
+The chip's sign-off run on the current RTL (ptr_full_2)
+-------------------------------------------------------
+
+chip_f's routed database went through the ECO in its present form (func round chip_f_eco_i0, then the shift round and the open-net routing) to run chip_final_f2, whose flow extraction gives setup -2.480 ns (TNS -16.6 ns) at the slow corner and hold +0.031 ns at the fast one, with shift met. Its GDS passed the density deck whole (GDS FINISH PASS), so ``flow/chip.mk`` now stops on any density marker. Whole sign-off run ptr_full_2 (``signoff run signoff/tully_ptr.toml --out build/signoff/ptr -j 12 --record``, about 53 minutes) ends SIGNOFF FAIL:
+
+- pass (24): lock, design, size, placement, structure, antenna, crossings, grid, equiv, parasitics, corners, constrained, sdc, exceptions, lvs, bench, coverage, macros, power (78.56 mW), ir, mutants, gatesim (24 of 24), levels, goals;
+- open, each in ``signoff/pending``: slack (setup -2.302 ns, 19 of 11,060 endpoints, -11.36 ns in all, from entry 24's field flops and the window registers to ``q_seed_ghost``, ``q_above`` and ``q_below``; hold met), electrical (26 pins at the slow corner), clocks (50 of 5,000 clock pins over 150 ps at the typical corner, up to 574 ps), drc (one M2.b at (1224.96, 2000.29) um; the density windows and well markers of ptr_full_1 are gone), routing (the bond pads on TopMetal2, a limit that misstates the requirements);
+- fail: rtl. 350 registers' next states differ, all in the cluster unit's pick, used-entry, ghost and join logic, and 6 SRAM inputs. Synthesis merged ``u_cluster.before_oldest[0]`` into ``u_cluster.oldest_mark[0]`` (the netlist's flop of that name drives the net ``u_cluster.before_oldest[0]``): both reset to 0, load on a leaving entry, and load the same value, so they are equal in every state that reset reaches but not in the check's free start states. A run of the check alone with a ``[[retimed]]`` entry for the bit (rtl_check) gave the same 350 registers, so the entry was not kept. The row in ``signoff/pending`` lists the miss.
+
+The project's own checks on chip_final_f2 and ptr_full_2: OUTLINE PASS (core 1723.68 x 2585.52 um, 56.66% after the trees, repair and ECO), SCAN PASS (5,057 and 5,056 cycles), IR PASS (VDD 0.296%, VSS 0.200% combined), PADS PASS (7.9 mA per core supply pad of 747), FLAT FAIL on setup only (-2.302 ns, equal to sign-off; ``flat_timing_final_f2.rst``).

@@ -6,11 +6,11 @@ tully-ptr is a dual-end MCP strip position-time reconstructor. It takes the hit 
 
 The routed lane is in `runs/tully_lane.png`.
 
-The design is **not signed off**. The lane `tully_lane` is signed off: its whole run gives SIGNOFF PASS (runs lane_full_3 and lane_full_4, figures in `runs/signoff.csv`). The chip is placed on the outline that the freeze netlist gives, routed, repaired by a timing ECO on its extracted routes, streamed to GDS with its seal ring and fill, and judged by a whole sign-off run (ptr_full_1), which ends SIGNOFF OPEN: 24 checks pass (LVS, equiv, rtl, power, IR, levels among them), 4 are N/A and 6 are open; its misses stand in `signoff/pending` with their figures, the largest a setup miss of -1.755 ns on the cluster unit's selection path.
+The design is **not signed off**. The lane `tully_lane` is signed off: its whole run gives SIGNOFF PASS (run lane_full_5, figures in `runs/signoff.csv`). The chip on the current RTL is placed on the outline that the freeze netlist gives, routed, repaired by a timing ECO on its extracted routes, streamed to GDS with its seal ring and fill (the density deck passes), and judged by a whole sign-off run (ptr_full_2 on run chip_final_f2), which ends SIGNOFF FAIL: 24 checks pass (LVS, equiv, gatesim, bench, coverage, mutants, power, IR, levels among them), 4 are N/A, 5 are open in `signoff/pending` (slack, electrical, clocks, drc, routing) and rtl fails. The largest miss is setup, -2.302 ns on 19 endpoints inside the cluster unit; hold is met at every corner. The rtl check fails because synthesis merged two registers of the cluster unit that are equal in every reachable state (`signoff/pending`); the same netlist passes equiv and gatesim. Its row in `signoff/pending` lists the miss with its cause, and the fix needs a new chip pass.
 
-Since that run, the cluster unit's RTL has two changes with timing reports as their reasons (tully-ptr specification, section RTL freeze), and the flow has gaps between abutting macros, a repaired test_mode net, a clock pad buffer, strips of Metal2 and Metal3 fill, and a reworked ECO; the bench's power-on reset now gives every asynchronous reset a falling edge, which made the gatesim check pass on the last final netlist (probe run gs_probe). The lane's whole run was repeated for the changed bench and RTL (lane_full_5, SIGNOFF PASS). The chip's new pass (run chip_f, `runs/chip_rework.rst`) reached -1.404 ns of setup at global route, against -1.665 ns before, but its ECO's final database shows -4.059 ns in the flow's extraction on two detoured nets, not yet traced; it has had no GDS or sign-off run, so the chip's sign-off figures below are still those of ptr_full_1 on the frozen RTL, and `build/tully_ptr` must be rebuilt from the current RTL before the next sign-off run.
+Since ptr_full_1 (frozen RTL), the cluster unit's RTL has two changes with timing reports as their reasons (tully-ptr specification, section RTL freeze), and the flow has gaps between abutting macros, a repaired test_mode net, a clock pad buffer, strips of Metal2 and Metal3 fill, removal of rebuffer chains after the global-route repair, and an ECO whose incremental route keeps no layer reserve (`runs/chip_rework.rst`). The signed-off database chip_final_f2 was placed and routed before the rebuffer-chain change: its placement, clock tree and global route came from the previous forms of `flow/chip/place.tcl`, `cts.tcl` and `global_route.tcl`, which ran the same chain removal inline in placement and the clock tree and none at global route, so a rebuild from this commit gives the chip_g pass instead (-0.892 ns at global route against -1.404, routed clean, not yet through the ECO).
 
-Known weaknesses, besides the open sign-off items: the bench's power-on step raises test_mode for 2 ns so that a two-state simulator sees the reset edge, which a board with test_mode tied low does not apply; `make signoff` has not run from a clean checkout (its steps ran one at a time on the built tree, `runs/make_signoff.rst`); the chip SDC sets no fanout limit, which the ECO sets for itself; the ECO places its own buffers before its incremental global route, so their nets need `flow/chip/route_opens.tcl`, and its repair sees no wire on the nets it makes until the next extraction, which left buf_1 fanout buffers on long nets; the span computation in `flow/chip/weak_drivers.tcl` and the antenna loop in the route, ECO and open-net scripts are repeated rather than shared; the flows read the kit's standard-cell Liberty (0.1.4) and sign-off the platform's copy (0.1.3).
+Known weaknesses, besides the open sign-off items: the ECO's incremental global route counts the routed wires as obstacles and still sends some rerouted nets on detours through the west logic column (77 nets over twice their span plus 50 um in chip_f_eco_i0), which its repair does not see until the next extraction; the cluster unit's arrival registers are clocked about 1.1 ns after the entry flops that capture their paths (chip_groute_g); the bench's power-on step raises test_mode for 2 ns so that a two-state simulator sees the reset edge, which a board with test_mode tied low does not apply; `make signoff` has not run from a clean checkout (its steps ran one at a time on the built tree, `runs/make_signoff.rst`); the chip SDC sets no fanout limit, which the ECO sets for itself; the span computation in `flow/chip/weak_drivers.tcl` and the antenna loop in the route, ECO and open-net scripts are repeated rather than shared; the flows read the kit's standard-cell Liberty (0.1.4) and sign-off the platform's copy (0.1.3).
 
 The RTL is frozen from this commit. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit (tully-ptr specification, section RTL freeze).
 
@@ -18,22 +18,22 @@ The RTL is frozen from this commit. A later change to `rtl/` needs a reason from
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, lane | 8.333 ns | setup +0.305 ns (slow), hold +0.037 ns (fast), sign-off extraction | lane_full_3 |
-| Core clock, chip | 8.333 ns | sign-off: setup -1.755 ns (slow), hold -0.161 ns (fast), both open in `signoff/pending`; the flow's extraction after the ECO: setup -1.926 ns, hold +0.031 ns | ptr_full_1, chip_final_10 |
-| Shift mode, chip | 50 ns | sign-off: setup met, hold -0.161 ns (fast) | ptr_full_1 |
+| Core clock, lane | 8.333 ns | setup +0.305 ns (slow), hold +0.037 ns (fast), sign-off extraction | lane_full_5 |
+| Core clock, chip | 8.333 ns | sign-off: setup -2.302 ns (slow, 19 endpoints, TNS -11.36 ns), open in `signoff/pending`; hold +0.059 ns (met); the flow's extraction after the ECO: setup -2.480 ns, hold +0.031 ns | ptr_full_2, chip_final_f2 |
+| Shift mode, chip | 50 ns | sign-off: setup and hold met | ptr_full_2 |
 | Forwarded transmit clock, one corner | window 3.5 / 2.0 ns | setup +0.723 ns, hold +2.018 ns (slow); +0.956 / +2.275 ns (fast) | chip_final_10a |
 | Sustained hit rate per end (`sustained_mhits`) | at least 16.6 M/s | 16.667 M/s | bench_ptr_prefix |
 | Latency, completing hit register to cluster input | at most 12, equal in every lane | 10 in each of the four lanes | `make latency` |
-| Core outline at freeze | 1.5 tall to wide, 53% | core 1717.92 x 2577.96 um (1.5006), die 2538.72 x 3402.00 um, 52.97% by the freeze netlist; 56.49% of the core after the trees, repair and ECO | `scripts/outline.py` on chip_final_10 |
+| Core outline at freeze | 1.5 tall to wide, 53% | core 1723.68 x 2585.52 um (1.5000), die 2544.48 x 3409.56 um, 52.99% by the freeze netlist; 56.66% of the core after the trees, repair and ECO, OUTLINE PASS | `scripts/outline.py` on chip_final_f2 |
 | Function checks | bench, coverage 90%, mutants 85% and 70% | lane: bench, coverage (100% lines, 98.5% branches) and mutants (30 of 30, 19 of 20) pass; chip: bench 18 of 18, coverage (99.1% lines, 97.8% branches) and mutants (26 of 30, 16 of 20) pass | lane_full_3, function_ptr_freeze |
-| Scan shift | two chains within 5% | 5,057 and 5,056 cycles through lanes 0-1 and 2-3, 0.0% apart, three lockup latches, SCAN PASS | `scripts/scan_shift.sh` on chip_final_10 |
+| Scan shift | two chains within 5% | 5,057 and 5,056 cycles through lanes 0-1 and 2-3, 0.0% apart, three lockup latches, SCAN PASS | `scripts/scan_shift.sh` on chip_final_f2 |
 | Four-state reset | no control output unknown | 206 ports over 1,199 cycles, none unknown | `scripts/four_state.sh` |
 | Lane power at the workload | recorded | 2.503 mW, static IR drop 0.053% | lane_full_3, lane_full_4 |
-| Chip power at the workload | recorded | 78.108 mW, static IR drop 0.36% on VDD and 1.05% on VSS (at most 2%) | ptr_full_1 |
-| Combined IR drop, both levels | at most 3% per rail | VDD 0.302%, VSS 0.198% at the lanes' worst points (lane plus chip at that lane), IR PASS | `scripts/ir_combined.py` on lane_full_4 and ptr_full_1 |
-| Supply pad currents | within each pad's DC limit | core 37.2 mW: 7.8 mA per VDD or VSS pad of 747; I/O 40.9 mW: 2.5 mA per pad of 2,730; PADS PASS (limits from the LEFs, see `runs/chip_route.rst`) | `scripts/pad_currents.py` on ptr_full_1 |
-| Flat timing, both levels | setup and hold met | setup -1.755 ns, hold -0.161 ns (fast, three scan paths), equal to sign-off; every path into and out of the lanes has slack; FLAT FAIL | `scripts/flat_timing.sh`, run final |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks, 6 N/A); chip SIGNOFF OPEN: 24 checks pass, 4 N/A, 6 open (slack, electrical, clocks, gatesim, drc, routing), each in `signoff/pending` | lane_full_4, ptr_full_1 |
+| Chip power at the workload | recorded | 78.56 mW; static IR drop 8.22 mV (0.68%) on VDD and 3.99 mV (0.33%) on VSS, IR PASS | ptr_full_2 |
+| Combined IR drop, both levels | at most 3% per rail | VDD 0.296%, VSS 0.200% at the lanes' worst points (lane plus chip at that lane), IR PASS | `scripts/ir_combined.py` on lane_full_5 and ptr_full_2 |
+| Supply pad currents | within each pad's DC limit | core 37.7 mW: 7.9 mA per VDD or VSS pad of 747; I/O 40.9 mW: 2.5 mA per pad of 2,730; PADS PASS (limits from the LEFs, see `runs/chip_route.rst`) | `scripts/pad_currents.py` on ptr_full_2 |
+| Flat timing, both levels | setup and hold met | setup -2.302 ns (19 endpoints), equal to sign-off; hold met (+0.037 ns fast); every path into and out of the lanes has slack; FLAT FAIL | `scripts/flat_timing.sh`, run final_f2 (`runs/flat_timing_final_f2.rst`) |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks); chip SIGNOFF FAIL: 24 checks pass, 4 N/A, 5 open (slack, electrical, clocks, drc, routing, each in `signoff/pending`), rtl fails (listed there too) | lane_full_5, ptr_full_2 |
 
 Runs are listed in `runs/README.rst`, with a record of each.
 
