@@ -70,6 +70,7 @@ module cluster_unit (
   logic [Size-1:0] oldest;
   logic [Size-1:0] oldest_mark;
   logic [Size-1:0] before_oldest;
+  logic [Size-1:1] before_later;
   logic [Size-1:0] before_next;
   logic [Size-1:0] leaving;
   logic [Size-1:0] valid_next;
@@ -430,13 +431,18 @@ module cluster_unit (
   assign head_odd = |(read_select & {(Size / 2){2'b10}});
 
   // the entries before the oldest, kept step by step with the head: synthesis mapped the five-level
-  // prefix OR of the head back to a 26-stage ripple, which missed the clock after global routing
+  // prefix OR of the head back to a 26-stage ripple, which missed the clock after global routing.
+  // entry 0 lies before the oldest exactly when it is not the oldest, so bit 0 of the mask is the
+  // stored mark of entry 0 itself; a register of its own would have the mark's next state, and
+  // synthesis merged the two (sign-off rtl report, run ptr_full_2)
   always_comb begin
     before_next = before_oldest;
     if (leave) begin
       before_next = oldest[Size-1] ? '0 : {before_oldest[Size-2:0], 1'b1};
     end
   end
+
+  assign before_oldest = {before_later, oldest_mark[0]};
 
   always @(posedge gated_clk) begin
     if (rst_n) begin
@@ -457,7 +463,7 @@ module cluster_unit (
       fill_point <= '0;
       open_point <= '0;
       oldest_mark <= '0;
-      before_oldest <= '0;
+      before_later <= '0;
       entry_valid <= '0;
       entry_used <= '0;
     end else begin
@@ -465,7 +471,7 @@ module cluster_unit (
       fill_point <= fill_point + Bits'(arrive_valid[0]) + Bits'(arrive_valid[1]);
       open_point <= open_point + Bits'(limit_valid[2][0]) + Bits'(limit_valid[2][1]);
       oldest_mark <= head_select ^ Size'(1);
-      before_oldest <= before_next;
+      before_later <= before_next[Size-1:1];
       entry_valid <= valid_next;
       entry_used <= (entry_used | marks) & ~open_here;
     end
