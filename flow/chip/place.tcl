@@ -24,6 +24,23 @@ $channel setSoft
 
 # global placement, scan chains by location and electrical repair
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# synchronizer stages side by side
+# the global placer pulled each second stage towards the logic that reads it: the configuration unit's
+# receive-link toggles had their second stages 665 um from their first, a long net that the
+# metastability margin has to cross and that sign-off found at 403 fF on the first stage's Q (run
+# ptr_full_2). Each second stage goes beside its first, and the placer's legalization finds it a site;
+# the read path after the second stage is an ordinary timed path that repair buffers
+set paired 0
+foreach inst [$block getInsts] {
+  if {![string match *u_stage_1 [$inst getName]]} continue
+  set second [$block findInst [string range [$inst getName] 0 end-1]2]
+  if {$second eq "NULL"} { fail "synchronizer [$inst getName] has no second stage" }
+  lassign [$inst getLocation] x y
+  $second setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  incr paired
+}
+puts "$paired synchronizers with their stages side by side"
 source $flow_dir/scan.tcl
 check_constrained func
 
