@@ -146,15 +146,15 @@ $(CHIP_BUILD)/reports/%/summary.rpt: $(CHIP_BUILD)/report_%.inputs.sha
 	mv $@.new $@
 	cat $@
 
-# detailed route, antenna rounds and fill, the long step, at eight threads
+# detailed route, antenna rounds and fill, the long step, at twelve threads of the machine's fifteen cores
 $(CHIP_BUILD)/8_route.odb: $(CHIP_BUILD)/route.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
-	$(subst -threads 4,-threads 8,$(CHIP_OPENROAD)) $(CHIP_FLOW)/route.tcl > $(CHIP_BUILD)/logs/8_route.log 2>&1 \
+	$(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/route.tcl > $(CHIP_BUILD)/logs/8_route.log 2>&1 \
 		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/8_route.log; exit 1)
 
 $(CHIP_BUILD)/8_route.def: $(CHIP_BUILD)/8_route.odb ;
 
-# timing ECO on the extracted routes, one round a mode at eight threads: func isolates weak drivers and
+# timing ECO on the extracted routes, one round a mode at twelve threads: func isolates weak drivers and
 # repairs design rules, setup and hold, then shift repairs the hold misses that only its clocks show;
 # the nets of the func round's isolation buffers are routed before shift's extraction, since routed
 # after its hold round they moved three hold paths by 0.16 ns (run chip_final_10)
@@ -164,11 +164,11 @@ $(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/final.inputs.sha
 		CHIP_STAGE=$$previous $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_$$mode.log 2>&1 \
 			|| { rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_$$mode.log; exit 1; }; \
 		CHIP_STAGE=$$previous CHIP_ECO_MODE=$$mode CHIP_ECO_OUT=9_eco_$$mode \
-			$(subst -threads 4,-threads 8,$(CHIP_OPENROAD)) $(CHIP_FLOW)/eco.tcl > $(CHIP_BUILD)/logs/9_eco_$$mode.log 2>&1 \
+			$(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/eco.tcl > $(CHIP_BUILD)/logs/9_eco_$$mode.log 2>&1 \
 			|| { rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_eco_$$mode.log; exit 1; }; \
 		previous=9_eco_$$mode; \
 		if [ $$mode = func ]; then \
-			CHIP_STAGE=9_eco_func CHIP_OPENS_OUT=9_eco_func_routed $(subst -threads 4,-threads 8,$(CHIP_OPENROAD)) \
+			CHIP_STAGE=9_eco_func CHIP_OPENS_OUT=9_eco_func_routed $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) \
 				$(CHIP_FLOW)/route_opens.tcl > $(CHIP_BUILD)/logs/9_eco_func_opens.log 2>&1 \
 				|| { rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_eco_func_opens.log; exit 1; }; \
 			previous=9_eco_func_routed; \
@@ -179,7 +179,7 @@ $(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/final.inputs.sha
 # the nets that the ECO's buffers made before its incremental global route began, routed
 $(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/opens.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
-	CHIP_STAGE=9_eco CHIP_OPENS_OUT=9_final $(subst -threads 4,-threads 8,$(CHIP_OPENROAD)) $(CHIP_FLOW)/route_opens.tcl \
+	CHIP_STAGE=9_eco CHIP_OPENS_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/route_opens.tcl \
 		> $(CHIP_BUILD)/logs/9_route_opens.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_route_opens.log; exit 1)
 
 $(CHIP_BUILD)/9_final.def: $(CHIP_BUILD)/9_final.odb ;

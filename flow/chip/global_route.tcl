@@ -83,14 +83,50 @@ report_tns
 # electrical, setup and hold repair on the routes
 # the routes read setup about 0.6 ns worse than the placement's estimate, on the reset tree's recovery
 # and the cluster unit's window adders above all, so setup is repaired here too
+# the incremental route's update stopped twice with GRT-0228, an edge usage of 65535 or 65534 (a count
+# taken below zero) after repair had removed buffers inside it (run chip_groute_h: once after the rebuffer
+# chains' removal, once after a setup repair that removed 13 buffers). So the setup repair inside it
+# removes no buffers, the chains go outside it, and should its update still stop on that error, a fresh
+# global route takes its place, which routes every net again
+proc fresh_global_route {} {
+  global_route -allow_congestion -critical_nets_percentage 10
+  estimate_parasitics -global_routing
+}
+proc end_incremental_route {} {
+  if {[catch {global_route -end_incremental -verbose -allow_congestion -critical_nets_percentage 10} message]} {
+    if {![string match *GRT-0228* $message]} { error $message }
+    puts "incremental route stopped ($message), fresh global route instead"
+    fresh_global_route
+  }
+}
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -max_utilization 80 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+end_incremental_route
+
+# rebuffer chains removed between two incremental rounds, and a fresh global route gives the merged
+# nets their routes before the last setup pass; nets that this pass clones are routed by the fresh
+# route after the antenna repair below
 source $flow_dir/rebuffer_chains.tcl
-remove_rebuffer_chains
+remove_rebuffer_chains fresh_global_route
+
+global_route -start_incremental
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 detailed_placement
-global_route -end_incremental -verbose -allow_congestion -critical_nets_percentage 10 -congestion_report_file $build/reports/congestion_global_route_repair.rpt
+end_incremental_route
+
+# antennas on the global routes
+# chip_g's first detailed route ended clean after 47 minutes, and its antenna round then put in 426 diodes,
+# after which four more passes of 25 minutes each were needed; diodes placed here on the global routes go
+# into the router's first pass instead. The diode nets' guides from repair_antennas come without
+# -allow_congestion, which the detailed router refuses on a congested route (DRT-0352), so a fresh global
+# route with the same layer adjustments gives every net its guides again
+repair_antennas sg13g2_antennanp -iterations 3
+detailed_placement
+global_connect
+global_route -verbose -allow_congestion -critical_nets_percentage 10 \
+  -congestion_report_file $build/reports/congestion_global_route_antennas.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
