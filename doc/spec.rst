@@ -563,7 +563,7 @@ RTL freeze
 
 The RTL is frozen from the commit that declares it in the README. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. The last changes before the freeze came from the chip's runs: the cluster unit's oldest-entry prefixes were rebuilt in five levels after a 32-stage ripple missed the clock behind the clock tree, and the configuration unit's calibration end and direction got a reset after the four-state simulation found them unknown.
 
-Two changes came after the freeze, both in the cluster unit and both from timing reports, with the function and the latency unchanged:
+Three changes came after the freeze, all in the cluster unit, two from timing reports and one from the sign-off rtl report, with the function and the latency unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -574,5 +574,7 @@ Two changes came after the freeze, both in the cluster unit and both from timing
      - the selection path from ``r_below_older`` to ``s_fields`` missed setup by 1.755 ns at sign-off (run ptr_full_1): the decision fanned out to all 32 entries' 36 field bits across the west logic column
    * - The mask of entries before the oldest is kept step by step with the head, instead of a prefix OR of the head
      - synthesis mapped the five-level prefix back to a 26-stage ripple, whose path from the output queue's room flag missed setup by 1.46 ns after global routing (run chip_groute_d)
+   * - Bit 0 of that mask is the stored mark of entry 0 itself, not a register of its own
+     - the two registers had the same reset, enable and next state, synthesis merged them, and sign-off's rtl check, which starts from free states, then found 350 registers differing from the RTL (run ptr_full_2)
 
-The first change was proved equal to the frozen RTL by a sequential equivalence check in Yosys (which fails on a swapped selection); the second keeps a state invariant, which an assertion in the RTL checks in every simulation and which the cluster unit's test fails on a broken wrap. With the new netlist the outline at 53% grows to a core of 1,723.68 x 2,585.52 um and a die of 2,544.48 x 3,409.56 um.
+The first change was proved equal to the frozen RTL by a sequential equivalence check in Yosys (which fails on a swapped selection); the second keeps a state invariant, which an assertion in the RTL checks in every simulation and which the cluster unit's test fails on a broken wrap; the third holds by construction, since entry 0 lies before the oldest exactly when it is not the oldest, and sign-off's rtl check passed on the netlist of the next pass (run rtl_h). With the new netlist the outline at 53% grows to a core of 1,723.68 x 2,585.52 um and a die of 2,544.48 x 3,409.56 um.

@@ -356,5 +356,75 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - flat_timing_final_f2.rst
+   * - function_ptr_h
+     - tully_ptr
+     - lock, design, bench, coverage and mutants on the current RTL: bench 18 of 18, coverage 99.29% lines and 97.81% branches, mutants 26 of 30 and 15 of 20
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - lane_full_6
+     - tully_lane
+     - rebuilt from an empty build folder, whole sign-off run, SIGNOFF PASS with lane_full_5's figures
+     - +0.305
+     - 0
+     - 0.037
+     - 0
+     - 0
+     - 173,141
+     - signoff.csv
+   * - chip_place_h
+     - tully_ptr
+     - placement from an empty build folder, current RTL, synchronizer stages side by side; ideal clocks
+     - -3.67
+     - -34.65
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_cts_h
+     - tully_ptr
+     - clock trees with repair on chip_place_h, placement parasitics
+     - -0.47
+     - -2.53
+     - 0.04
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_groute_h
+     - tully_ptr
+     - global route with repair, no buffer removal inside the incremental route, 268 antenna diodes on the global routes
+     - -1.313
+     - -18.834
+     - -0.111
+     - 0
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_route_h
+     - tully_ptr
+     - detailed routing of chip_groute_h, three router runs (292 and 1 antenna diodes after the first), 151 minutes at twelve threads; flow extraction
+     - -2.071
+     - -59.901
+     - -0.248
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - rtl_h
+     - tully_ptr
+     - sign-off rtl check alone on chip_groute_h's database: every item passes but the stale pending row, which was then removed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
 
 Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_final_f2). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).

@@ -114,3 +114,38 @@ chip_f's routed database went through the ECO in its present form (func round ch
 - fail: rtl. 350 registers' next states differ, all in the cluster unit's pick, used-entry, ghost and join logic, and 6 SRAM inputs. Synthesis merged ``u_cluster.before_oldest[0]`` into ``u_cluster.oldest_mark[0]`` (the netlist's flop of that name drives the net ``u_cluster.before_oldest[0]``): both reset to 0, load on a leaving entry, and load the same value, so they are equal in every state that reset reaches but not in the check's free start states. A run of the check alone with a ``[[retimed]]`` entry for the bit (rtl_check) gave the same 350 registers, so the entry was not kept. The row in ``signoff/pending`` lists the miss.
 
 The project's own checks on chip_final_f2 and ptr_full_2: OUTLINE PASS (core 1723.68 x 2585.52 um, 56.66% after the trees, repair and ECO), SCAN PASS (5,057 and 5,056 cycles), IR PASS (VDD 0.296%, VSS 0.200% combined), PADS PASS (7.9 mA per core supply pad of 747), FLAT FAIL on setup only (-2.302 ns, equal to sign-off; ``flat_timing_final_f2.rst``).
+
+A pass from an empty build (run chip_h)
+---------------------------------------
+
+The next session's machine held no build folder, so both levels were rebuilt from the committed files, stage by stage with the make targets that ``make signoff`` calls (lane, then the chip), with three changes:
+
+- the cluster unit's before-oldest mask takes bit 0 from the mark of entry 0 (the reason is ptr_full_2's rtl report, above); the core unit tests (124 of 124) and the chip's function checks pass on it (run function_ptr_h: bench 18 of 18, coverage 99.29% of lines and 97.81% of branches, mutants 26 of 30 and 15 of 20 control mutants);
+- placement puts each synchronizer's second stage beside its first: after global placement the configuration unit's receive-link toggles had their second stages 665 um from their first (the net that ptr_full_2 found at 403 fF); 51 synchronizers were paired;
+- the global-route stage places antenna diodes on the global routes before detailed routing, and keeps buffer removal out of its incremental route (below).
+
+The lane's rebuild (``make lane-gds lane-views lane-picture``, about 25 minutes) gave the same layout picture, and its whole sign-off run lane_full_6 gave SIGNOFF PASS with the figures of lane_full_5 (setup +0.305 ns, hold +0.037 ns, 2.503 mW); its run took 115 minutes at -j 4, most of it in compiling the gate-level benches.
+
+The chip's stages, each judged by the flow's own timing at the slow corner (setup) and the fast one (hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - placement (chip_place_h)
+     - ideal clocks: setup -3.67 ns, TNS -34.65 ns, the placement estimate before the trees
+   * - clock trees with repair (chip_cts_h)
+     - setup -0.47 ns, TNS -2.53 ns, hold +0.04 ns (placement parasitics); the cluster unit's gated trees end 4.2 to 4.4 ns down the tree, the ungated flops at 3.92 ns
+   * - global route with repair (chip_groute_h)
+     - setup -1.313 ns (TNS -18.83 ns), hold -0.111 ns, no overflow; 268 antenna diodes placed on the global routes
+   * - detailed route (chip_route_h)
+     - three router runs in 151 minutes at twelve threads: the first from 46,821 violations to none in 14 passes (81 minutes), a second after 292 antenna diodes, a third after one more; routed clean, no antenna violation left; flow extraction: setup -2.071 ns (TNS -59.90 ns), hold -0.248 ns
+
+Two global-route runs stopped with GRT-0228 (a horizontal edge usage of 65535, then 65534: a count taken below zero) in the incremental route's update: once in the setup pass after the rebuffer chains' removal, once in the update after a setup repair that had removed 13 buffers. chip_g, with the same script, had not stopped. The setup repair inside the incremental route now keeps its buffers (``-skip_buffer_removal``), the chains are removed between two incremental rounds with a fresh global route, and should an update still stop on that error, a fresh global route stands in and the log says so; the third run went through without it.
+
+The worst path at global route is inside the calibration unit of link B, from ``hit_1_charge[5]`` to ``hit_time[22]`` (the multiplication and three-operand subtraction of one cycle): two xnor2_1 cells drive 81 fF and 63 fF at 1.05 and 0.92 ns of slew, 2.1 ns of the path, and the last setup pass, which may not buffer, did not mend them. The cluster unit's window and ghost paths follow (``window_high[23]``, ``ev_ghost``).
+
+The diodes placed on the global routes did not end the antenna rounds: after the first detailed route (81 minutes at twelve threads, 46,821 violations after the first pass, none after the fourteenth) the antenna check found 160 nets, and 292 more diodes went in, so the router ran a second time. Its last violations sat in the cluster unit at x 620 to 700 um, y 1,540 to 1,680 um, Metal2 shorts and spacing between entry field nets and repair nets. A larger margin on the global routes' antenna ratio is the next step; it was not tried here.
+
+The flow's extraction of chip_h's routes gives setup -2.071 ns (TNS -59.90 ns) at the slow corner and hold -0.248 ns at the fast one, close to chip_f's routes (-2.01 ns, TNS -54.7 ns, hold -0.61 ns); shift meets setup. The worst path again runs from an entry's field flop (``g_entry[23].fields[1]``) to ``q_seed_ghost``, ``q_above[23]`` and ``q_below[23]``, through a chain of a22oi, a221oi and o21ai cells in which two o21ai_1 cells drive 106 fF and 49 fF at 1.58 and 0.77 ns of slew (2.4 ns of the path). These are the weak drivers that the ECO's func round sizes and buffers. The ECO (``make chip-final``) was started on these routes, but it had not finished when this state was recorded, so chip_h has no ECO, GDS or sign-off figures yet.
