@@ -148,4 +148,4 @@ The worst path at global route is inside the calibration unit of link B, from ``
 
 The diodes placed on the global routes did not end the antenna rounds: after the first detailed route (81 minutes at twelve threads, 46,821 violations after the first pass, none after the fourteenth) the antenna check found 160 nets, and 292 more diodes went in, so the router ran a second time. Its last violations sat in the cluster unit at x 620 to 700 um, y 1,540 to 1,680 um, Metal2 shorts and spacing between entry field nets and repair nets. A larger margin on the global routes' antenna ratio is the next step; it was not tried here.
 
-The flow's extraction of chip_h's routes gives setup -2.071 ns (TNS -59.90 ns) at the slow corner and hold -0.248 ns at the fast one, close to chip_f's routes (-2.01 ns, TNS -54.7 ns, hold -0.61 ns); shift meets setup. The worst path again runs from an entry's field flop (``g_entry[23].fields[1]``) to ``q_seed_ghost``, ``q_above[23]`` and ``q_below[23]``, through a chain of a22oi, a221oi and o21ai cells in which two o21ai_1 cells drive 106 fF and 49 fF at 1.58 and 0.77 ns of slew (2.4 ns of the path). These are the weak drivers that the ECO's func round sizes and buffers. The ECO (``make chip-final``) was started on these routes, but it had not finished when this state was recorded, so chip_h has no ECO, GDS or sign-off figures yet.
+The flow's extraction of chip_h's routes gives setup -2.071 ns (TNS -59.90 ns) at the slow corner and hold -0.248 ns at the fast one, close to chip_f's routes (-2.01 ns, TNS -54.7 ns, hold -0.61 ns); shift meets setup. The worst path again runs from an entry's field flop (``g_entry[23].fields[1]``) to ``q_seed_ghost``, ``q_above[23]`` and ``q_below[23]``, through a chain of a22oi, a221oi and o21ai cells in which two o21ai_1 cells drive 106 fF and 49 fF at 1.58 and 0.77 ns of slew (2.4 ns of the path). These are the weak drivers that the ECO's func round sizes and buffers. The ECO (``make chip-final``) was started on these routes. Its func round put 705 buffers on weak drivers, input pads and clock nets, and its repair ended at an estimate of -0.820 ns setup and +0.030 ns hold (144 hold buffers) on the extracted wires, before routing its 1,666 touched nets. That route had started from 15,169 router violations, and the round had not finished when this state was recorded. So chip_h has no extracted ECO, GDS or sign-off figures yet.
