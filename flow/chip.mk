@@ -48,6 +48,7 @@ CHIP_INPUTS_report_8_route := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHI
 CHIP_INPUTS_final := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/weak_drivers.tcl \
 	$(CHIP_FLOW)/route_opens.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/8_route.odb
 CHIP_INPUTS_opens := $(CHIP_FLOW)/route_opens.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_eco.odb
+CHIP_INPUTS_detours := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_opens.odb
 CHIP_INPUTS_report_9_final := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_final.odb
 
 # content hashes
@@ -69,6 +70,7 @@ $(CHIP_BUILD)/route.inputs.sha: $(CHIP_BUILD)/7_global_route.odb
 $(CHIP_BUILD)/report_8_route.inputs.sha: $(CHIP_BUILD)/8_route.odb
 $(CHIP_BUILD)/final.inputs.sha: $(CHIP_BUILD)/8_route.odb
 $(CHIP_BUILD)/opens.inputs.sha: $(CHIP_BUILD)/9_eco.odb
+$(CHIP_BUILD)/detours.inputs.sha: $(CHIP_BUILD)/9_opens.odb
 $(CHIP_BUILD)/report_9_final.inputs.sha: $(CHIP_BUILD)/9_final.odb
 $(CHIP_BUILD)/global_route.inputs.sha: $(CHIP_BUILD)/6_cts.odb
 $(CHIP_BUILD)/report_6_cts.inputs.sha: $(CHIP_BUILD)/6_cts.odb
@@ -177,10 +179,19 @@ $(CHIP_BUILD)/9_eco.odb: $(CHIP_BUILD)/final.inputs.sha
 	cp $(CHIP_BUILD)/9_eco_shift.odb $@
 
 # the nets that the ECO's buffers made before its incremental global route began, routed
-$(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/opens.inputs.sha
+$(CHIP_BUILD)/9_opens.odb: $(CHIP_BUILD)/opens.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
-	CHIP_STAGE=9_eco CHIP_OPENS_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/route_opens.tcl \
+	CHIP_STAGE=9_eco CHIP_OPENS_OUT=9_opens $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/route_opens.tcl \
 		> $(CHIP_BUILD)/logs/9_route_opens.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_route_opens.log; exit 1)
+
+# nets on failing setup paths that the ECO's incremental route sent on detours, routed again on the
+# extracted routes of 9_opens (flow/chip/detours.tcl)
+$(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/detours.inputs.sha
+	@mkdir -p $(CHIP_BUILD)/logs
+	CHIP_STAGE=9_opens $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_opens.log 2>&1 \
+		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_opens.log; exit 1)
+	CHIP_STAGE=9_opens CHIP_DETOURS_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/detours.tcl \
+		> $(CHIP_BUILD)/logs/9_detours.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_detours.log; exit 1)
 
 $(CHIP_BUILD)/9_final.def: $(CHIP_BUILD)/9_final.odb ;
 
