@@ -426,5 +426,45 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - chip_rework.rst
+   * - chip_final_h
+     - tully_ptr
+     - ECO on chip_route_h (func and shift rounds, 2 h 20 min at twelve threads), routed clean; flow extraction
+     - -3.179
+     - -26.384
+     - 0.019
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - chip_detours_h
+     - tully_ptr
+     - detour stage on chip_final_h: 13 detoured nets on failing paths routed again after a fresh global route (14 minutes); flow extraction
+     - -1.400
+     - -21.719
+     - 0.017
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - ptr_full_3
+     - tully_ptr
+     - whole sign-off run on chip_detours_h, SIGNOFF FAIL (25 pass; open slack, electrical, clocks, routing; drc fails on its stale pending row only)
+     - -1.207
+     - -13.402
+     - 0.049
+     - 0
+     - no marker outside the kit's cells
+     - 726,450
+     - chip_rework.rst
+   * - final_h
+     - both
+     - flat timing on lane_full_6 and ptr_full_3
+     - -1.207
+     - -13.402
+     - 0.037
+     - not run
+     - not run
+     - not recorded
+     - flat_timing_final_h.rst
 
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_final_f2). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_detours_h). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).

@@ -148,4 +148,76 @@ The worst path at global route is inside the calibration unit of link B, from ``
 
 The diodes placed on the global routes did not end the antenna rounds: after the first detailed route (81 minutes at twelve threads, 46,821 violations after the first pass, none after the fourteenth) the antenna check found 160 nets, and 292 more diodes went in, so the router ran a second time. Its last violations sat in the cluster unit at x 620 to 700 um, y 1,540 to 1,680 um, Metal2 shorts and spacing between entry field nets and repair nets. A larger margin on the global routes' antenna ratio is the next step; it was not tried here.
 
-The flow's extraction of chip_h's routes gives setup -2.071 ns (TNS -59.90 ns) at the slow corner and hold -0.248 ns at the fast one, close to chip_f's routes (-2.01 ns, TNS -54.7 ns, hold -0.61 ns); shift meets setup. The worst path again runs from an entry's field flop (``g_entry[23].fields[1]``) to ``q_seed_ghost``, ``q_above[23]`` and ``q_below[23]``, through a chain of a22oi, a221oi and o21ai cells in which two o21ai_1 cells drive 106 fF and 49 fF at 1.58 and 0.77 ns of slew (2.4 ns of the path). These are the weak drivers that the ECO's func round sizes and buffers. The ECO (``make chip-final``) was started on these routes. Its func round put 705 buffers on weak drivers, input pads and clock nets, and its repair ended at an estimate of -0.820 ns setup and +0.030 ns hold (144 hold buffers) on the extracted wires, before routing its 1,666 touched nets. That route had started from 15,169 router violations, and the round had not finished when this state was recorded. So chip_h has no extracted ECO, GDS or sign-off figures yet.
+The flow's extraction of chip_h's routes gives setup -2.071 ns (TNS -59.90 ns) at the slow corner and hold -0.248 ns at the fast one, close to chip_f's routes (-2.01 ns, TNS -54.7 ns, hold -0.61 ns); shift meets setup. The worst path again runs from an entry's field flop (``g_entry[23].fields[1]``) to ``q_seed_ghost``, ``q_above[23]`` and ``q_below[23]``, through a chain of a22oi, a221oi and o21ai cells in which two o21ai_1 cells drive 106 fF and 49 fF at 1.58 and 0.77 ns of slew (2.4 ns of the path). These are the weak drivers that the ECO's func round sizes and buffers. The ECO (``make chip-final``) was started on these routes. Its func round put 705 buffers on weak drivers, input pads and clock nets, and its repair ended at an estimate of -0.820 ns setup and +0.030 ns hold (144 hold buffers) on the extracted wires, before routing its 1,666 touched nets. That route started from 15,169 router violations; the ECO's finish, a new stage after it and the sign-off run follow.
+
+ECO, detours and sign-off of chip_h (runs chip_final_h, chip_detours_h, ptr_full_3)
+------------------------------------------------------------------------------------
+
+The ECO (``make chip-final``) on chip_route_h took 2 hours 20 minutes at twelve threads. Its func round (69 minutes) put 182 buffers on weak drivers, 23 on input pads and 500 on clock nets, resized 79 cells, added 60 repair buffers and 144 hold buffers, and routed 1,666 nets again: the router went from 15,169 violations to none, then two antenna rounds (16 and 8 diodes) each took it through a fresh global route and back to none. The shift round (63 minutes) added 12 hold buffers (shift hold -0.29 ns before it) and routed 140 nets, with one antenna round of 6 diodes. The flow's extraction of the result (run chip_final_h, 9_final of the ECO as it stood) gave setup -3.179 ns (TNS -26.38 ns) at the slow corner, hold +0.019 ns slow and +0.021 ns fast, shift met: TNS fell from -59.90 ns, but the worst path lost 1.1 ns against the routed database.
+
+That worst path runs from ``g_entry[0].fields[2]`` to ``q_seed_ghost``; on it an o21ai_1 (``_42065_``) drives 269 fF at 2.58 ns of slew into a two-pin net of 63 um span, 2.1 ns of the path. In 8_route the same net carried 17.5 fF (the flow's extracted SPEF at the slow corner), after the func round 262 fF: the round had upsized its load (nand2_1 to nand2_2), so the net lost its wires, and the round's incremental route, which counts the routed wires as obstacles, sent it round the congested west logic column. Of the nets on the 50 failing paths, 13 had wire capacitance for more than twice their span plus 50 um.
+
+A new stage after the open-net routing (``flow/chip/detours.tcl``, database 9_opens to 9_final) takes those nets off their wires, from the extracted routes of 9_opens, and routes them again after a fresh global route, in which the routed wires are not obstacles; the detailed router keeps every other wire. Run chip_detours_h: 13 nets, the router from 637 violations to none in five passes, no antenna violation, 14 minutes. The flow's extraction then gives setup -1.400 ns (TNS -21.72 ns) at the slow corner, hold +0.017 ns slow and +0.021 ns fast; shift setup +12.421 ns, hold +0.017 ns. The forwarded transmit clock's window has +0.682 ns setup and +1.988 ns hold at the slow corner, +0.943 ns and +2.266 ns at the fast one. Wire capacitance of the 13 nets at the slow corner, before and after (flow extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net (driver)
+     - Span um
+     - Before fF
+     - After fF
+   * - ``_17743_`` (o21ai_1, the worst path)
+     - 63
+     - 262.9
+     - 19.8
+   * - ``net15175`` (buf_8)
+     - 246
+     - 135.5
+     - 84.5
+   * - ``_15026_`` (nand4_1)
+     - 245
+     - 147.7
+     - 95.4
+   * - ``net15498`` (buf_4)
+     - 220
+     - 182.2
+     - 111.5
+   * - ``_15021_`` (nor3_1)
+     - 27
+     - 23.9
+     - 9.0
+   * - ``net21521`` (buf_16)
+     - 1,098
+     - 604.7
+     - 568.9
+   * - ``net22745`` (buf_4)
+     - 890
+     - 433.4
+     - 436.1
+   * - ``net16927`` (buf_2)
+     - 500
+     - 385.0
+     - 368.0
+   * - ``_16858_`` (o21ai_1)
+     - 192
+     - 155.6
+     - 168.2
+   * - ``_04860_`` (nor2_2)
+     - 294
+     - 195.9
+     - 307.4
+   * - ``net16368`` (buf_4)
+     - 931
+     - 387.9
+     - 537.9
+
+The two nets of the cluster unit's ``above[17]`` and ``below[17]`` (nor4_2) were not read back. The fresh global route mended the worst detour but sent three nets on longer routes than before (``_04860_``, ``net16368``, ``_16858_``). The new worst path (-1.400 ns, ``window_high[1]`` to ``q_seed_ghost``) holds ``_41164_``, an o21ai_1 driving 173 fF at 1.67 ns of slew (1.3 ns of the path). Buffering such drivers after the detour stage, as the ECO's func round does for spans over 100 um, is the next step; it was not run.
+
+The GDS of chip_detours_h passed the density deck and the main deck on its windows (GDS FINISH PASS), and the picture ``runs/tully_ptr.png`` is of it. Whole sign-off run ptr_full_3 (``signoff run signoff/tully_ptr.toml --out build/signoff/ptr -j 12 --record``, 95 minutes, with the flat timing and read-only probes of the flow database beside it) ends SIGNOFF FAIL:
+
+- pass (25): lock, design, size, structure, antenna, crossings, placement, equiv, parasitics, corners, grid, bench (18 of 18), coverage, macros, power (78.46 mW), constrained, exceptions, sdc, ir, rtl (7 of 7), lvs (28 of 28), mutants, gatesim (24 of 24), levels, goals;
+- open, each in ``signoff/pending``: slack (setup -1.207 ns, ``window_high[1]`` to ``q_seed_ghost``, 36 of 11,057 endpoints, -13.40 ns in all; hold +0.049 ns, met), electrical (slew on 22 pins up to 3.31 ns at ``_38917_/C1``; capacitance on 29 pins up to 688.9 fF at the configuration unit's ``cfg_margin[3]`` flop), clocks (55 of 5,000 clock pins over 150 ps at the typical corner, up to 667.9 ps at ``g_entry[10].fields[10]``), routing (the bond pads on TopMetal2, a limit that misstates the requirements);
+- fail: drc, on its pending row alone: no marker is left outside the kit's cells, so the row (ptr_full_2's M2.b marker) had nothing to hold and is removed from ``signoff/pending``.
+
+The project's own checks on chip_detours_h and ptr_full_3: OUTLINE PASS, SCAN PASS (5,057 and 5,056 cycles, 0.0% apart), IR PASS (combined VDD 0.293%, VSS 0.201%), PADS PASS (7.8 mA per core supply pad of 747), FLAT FAIL on setup only (-1.207 ns, equal to sign-off; ``flat_timing_final_h.rst``). The four-state simulation and the latency bench ran on this RTL in the same pass earlier (FOUR-STATE PASS; 10 cycles in each lane) and were not run again.
+
