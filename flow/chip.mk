@@ -45,10 +45,14 @@ CHIP_INPUTS_report_7_global_route := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON
 	$(CHIP_BUILD)/7_global_route.odb
 CHIP_INPUTS_route := $(CHIP_FLOW)/route.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/7_global_route.odb
 CHIP_INPUTS_report_8_route := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/8_route.odb
-CHIP_INPUTS_final := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/weak_drivers.tcl \
+CHIP_INPUTS_final := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_FLOW)/weak_drivers.tcl \
 	$(CHIP_FLOW)/route_opens.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/8_route.odb
 CHIP_INPUTS_opens := $(CHIP_FLOW)/route_opens.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_eco.odb
 CHIP_INPUTS_detours := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_opens.odb
+CHIP_INPUTS_mend := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/mend.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
+	$(CHIP_BUILD)/9_detours.odb
+CHIP_INPUTS_hold := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/mend_hold.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
+	$(CHIP_BUILD)/9_mended.odb
 CHIP_INPUTS_report_9_final := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_final.odb
 
 # content hashes
@@ -71,6 +75,8 @@ $(CHIP_BUILD)/report_8_route.inputs.sha: $(CHIP_BUILD)/8_route.odb
 $(CHIP_BUILD)/final.inputs.sha: $(CHIP_BUILD)/8_route.odb
 $(CHIP_BUILD)/opens.inputs.sha: $(CHIP_BUILD)/9_eco.odb
 $(CHIP_BUILD)/detours.inputs.sha: $(CHIP_BUILD)/9_opens.odb
+$(CHIP_BUILD)/mend.inputs.sha: $(CHIP_BUILD)/9_detours.odb
+$(CHIP_BUILD)/hold.inputs.sha: $(CHIP_BUILD)/9_mended.odb
 $(CHIP_BUILD)/report_9_final.inputs.sha: $(CHIP_BUILD)/9_final.odb
 $(CHIP_BUILD)/global_route.inputs.sha: $(CHIP_BUILD)/6_cts.odb
 $(CHIP_BUILD)/report_6_cts.inputs.sha: $(CHIP_BUILD)/6_cts.odb
@@ -186,12 +192,32 @@ $(CHIP_BUILD)/9_opens.odb: $(CHIP_BUILD)/opens.inputs.sha
 
 # nets on failing setup paths that the ECO's incremental route sent on detours, routed again on the
 # extracted routes of 9_opens (flow/chip/detours.tcl)
-$(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/detours.inputs.sha
+$(CHIP_BUILD)/9_detours.odb: $(CHIP_BUILD)/detours.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
 	CHIP_STAGE=9_opens $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_opens.log 2>&1 \
 		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_opens.log; exit 1)
-	CHIP_STAGE=9_opens CHIP_DETOURS_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/detours.tcl \
+	CHIP_STAGE=9_opens CHIP_DETOURS_OUT=9_detours $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/detours.tcl \
 		> $(CHIP_BUILD)/logs/9_detours.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_detours.log; exit 1)
+
+# design-rule misses, weak drivers on failing setup paths and slow leaf clock nets, mended on the
+# extracted routes of 9_detours (flow/chip/mend.tcl, flow/chip/mend_route.tcl)
+$(CHIP_BUILD)/9_mended.odb: $(CHIP_BUILD)/mend.inputs.sha
+	@mkdir -p $(CHIP_BUILD)/logs
+	CHIP_STAGE=9_detours $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_detours.log 2>&1 \
+		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_detours.log; exit 1)
+	CHIP_STAGE=9_detours CHIP_MEND_OUT=9_mended $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend.tcl \
+		> $(CHIP_BUILD)/logs/9_mend.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_mend.log; exit 1)
+	CHIP_MEND_OUT=9_mended $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
+		> $(CHIP_BUILD)/logs/9_mend_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_mend_route.log; exit 1)
+
+# hold misses that the mend stage's clock edits made, repaired on the extracted routes of 9_mended
+# (flow/chip/mend_hold.tcl)
+$(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/hold.inputs.sha
+	@mkdir -p $(CHIP_BUILD)/logs
+	CHIP_STAGE=9_mended $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_mended.log 2>&1 \
+		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_mended.log; exit 1)
+	CHIP_STAGE=9_mended CHIP_HOLD_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_hold.tcl \
+		> $(CHIP_BUILD)/logs/9_mend_hold.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_mend_hold.log; exit 1)
 
 $(CHIP_BUILD)/9_final.def: $(CHIP_BUILD)/9_final.odb ;
 

@@ -42,34 +42,7 @@ report_worst_slack -min
 report_tns
 
 # repair
-# cells that the repair leaves alone are locked while the new and resized ones are legalized, and only
-# the nets of those cells lose their wires and route again
-proc cell_states {} {
-  set states {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $states
-}
-proc legalize_changed {before} {
-  set block [ord::get_db_block]
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-    } else {
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock] && ![[$inst getMaster] isPad]} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  return $changed
-}
+source $flow_dir/edits.tcl
 remove_fillers
 set before [cell_states]
 if {$mode eq "func"} {

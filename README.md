@@ -10,7 +10,7 @@ The design is **not signed off**. The lane `tully_lane` is signed off: its whole
 
 Since ptr_full_1 (frozen RTL), the cluster unit's RTL has three changes, two with timing reports and one with the sign-off rtl report as their reasons (tully-ptr specification, section RTL freeze), and the flow has gaps between abutting macros, a repaired test_mode net, a clock pad buffer, strips of Metal2 and Metal3 fill, removal of rebuffer chains after the global-route repair, an ECO whose incremental route keeps no layer reserve (`runs/chip_rework.rst`), and, since ptr_full_2, synchronizer stages placed side by side, antenna diodes placed on the global routes, no buffer removal inside the global-route stage's incremental route, and the detour stage after the ECO; pass chip_h, which ptr_full_3 signed off, was built with all of them.
 
-Known weaknesses, besides the open sign-off items: the ECO's incremental global route counts the routed wires as obstacles and still sends some rerouted nets on detours through the west logic column (77 nets over twice their span plus 50 um in chip_f_eco_i0), which its repair does not see until the next extraction; the detour stage routes only the detoured nets on failing setup paths, and in chip_detours_h it made three of its 13 nets longer (one now drives 315.6 fF, an electrical miss), and it buffers no weak driver; the cluster unit's arrival registers were clocked about 1.1 ns after the entry flops that capture their paths in chip_groute_g (in chip_cts_h its gated trees end between 3.94 and 4.38 ns, not traced at the later stages); the bench's power-on step raises test_mode for 2 ns so that a two-state simulator sees the reset edge, which a board with test_mode tied low does not apply; `make signoff` has not run whole from a clean checkout: chip_h ran its build steps one at a time from an empty build folder, and a whole run would take longer than a session (the lane's sign-off run alone took 115 minutes, the chip's stages from synthesis to detailed routing about three hours, its ECO 2 hours 20 minutes and the chip's sign-off run 95 minutes; `runs/make_signoff.rst`); the chip SDC sets no fanout limit, which the ECO sets for itself; the span computation in `flow/chip/weak_drivers.tcl` and the antenna loop and the final checks in the route, ECO, open-net and detour scripts are repeated rather than shared; the flows read the kit's standard-cell Liberty (0.1.4) and sign-off the platform's copy (0.1.3).
+Known weaknesses, besides the open sign-off items: the ECO's incremental global route counts the routed wires as obstacles and still sends some rerouted nets on detours through the west logic column (77 nets over twice their span plus 50 um in chip_f_eco_i0), which its repair does not see until the next extraction; the detour stage routes only the detoured nets on failing setup paths, and in chip_detours_h it made three of its 13 nets longer (one now drives 315.6 fF, an electrical miss), and it buffers no weak driver; the cluster unit's arrival registers were clocked about 1.1 ns after the entry flops that capture their paths in chip_groute_g (in chip_cts_h its gated trees end between 3.94 and 4.38 ns, not traced at the later stages); the bench's power-on step raises test_mode for 2 ns so that a two-state simulator sees the reset edge, which a board with test_mode tied low does not apply; `make signoff` has not run whole from a clean checkout: chip_h ran its build steps one at a time from an empty build folder, and a whole run would take longer than a session (the lane's sign-off run alone took 115 minutes, the chip's stages from synthesis to detailed routing about three hours, its ECO 2 hours 20 minutes and the chip's sign-off run 95 minutes; `runs/make_signoff.rst`); the chip SDC sets no fanout limit, which the ECO sets for itself; the span computation in `flow/chip/weak_drivers.tcl` and the antenna loop and the final checks in the route, ECO, open-net, detour, mend and hold scripts are repeated rather than shared (only the legalization of changed cells is shared, in `flow/chip/edits.tcl`), and the mend and hold scripts repeat the session set-up of the ECO and detour scripts; the flows read the kit's standard-cell Liberty (0.1.4) and sign-off the platform's copy (0.1.3).
 
 The RTL is frozen from this commit. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit (tully-ptr specification, section RTL freeze).
 
@@ -75,7 +75,7 @@ The project needs the tools installed on the IHP SG13G2 design machine: `signoff
 |---|---|
 | `make test` | the CI set: unit tests, latency, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow to placement, `signoff run --early` at both levels, the floorplan check, the four-state simulation and the scripts' cases; ends with `N passed, N failed` |
 | `make lane-place`, `make chip-place` | each level's flow to detailed placement; a stage reruns when its inputs' content changes |
-| `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-final`, `make chip-gds` | the later stages of each level; `chip-final` is the timing ECO on the extracted routes (`flow/chip/eco.tcl`, one round a mode), the routing of the nets that its buffers made (`flow/chip/route_opens.tcl`) and the routing again of detoured nets on failing paths (`flow/chip/detours.tcl`) |
+| `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-final`, `make chip-gds` | the later stages of each level; `chip-final` is the timing ECO on the extracted routes (`flow/chip/eco.tcl`, one round a mode), the routing of the nets that its buffers made (`flow/chip/route_opens.tcl`), the routing again of detoured nets on failing paths (`flow/chip/detours.tcl`), the mend stage for design-rule misses, weak drivers on failing paths and slow leaf clock nets, routed along the guides of a global route of every net (`flow/chip/mend.tcl`, `flow/chip/mend_route.tcl`), and a hold round after it (`flow/chip/mend_hold.tcl`) |
 | `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, then the own checks on the final layouts; the chip's stages from placement to GDS took about two and a half hours in runs chip_place_10 to chip_final_10, and from placement to detailed routing about three hours in chip_h (its detailed routing alone 151 minutes) |
 | `bash tb/run.sh` | the twelve bench runs outside `signoff` |
 | `make latency` | the per-lane latency bench |
