@@ -456,6 +456,66 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - no marker outside the kit's cells
      - 726,450
      - chip_rework.rst
+   * - chip_mend_h0
+     - tully_ptr
+     - mend stage on chip_detours_h, 245 nets routed after a global route on the routed database (discarded); flow extraction
+     - -3.850
+     - -20.008
+     - -2.101
+     - 6
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - chip_mend_h1
+     - tully_ptr
+     - mend stage on chip_detours_h, 245 nets routed along the guides of a global route of every net (66 minutes); flow extraction
+     - -1.127
+     - -9.535
+     - -0.113
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - chip_hold_h1
+     - tully_ptr
+     - hold round on chip_mend_h1, 84 delay cells (61 minutes); flow extraction
+     - -1.596
+     - -11.061
+     - -0.132
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - ptr_mend_1
+     - tully_ptr
+     - sign-off run on chip_hold_h1, --only slack, electrical, clocks, parasitics, corners (partial): clocks pass whole, slack and electrical open
+     - -1.428
+     - -6.235
+     - -0.105
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - ptr_mend_2
+     - tully_ptr
+     - sign-off run on chip_hold_h1, --only placement, antenna, structure, crossings, size, equiv (partial): 6 pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_final_h2, chip_final_h3
+     - tully_ptr
+     - last round on chip_hold_h1 (design repair and hold repair), routed clean, then stopped inside repair_antennas both times; no database, not in the flow
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 router violations before the stop
+     - not recorded
+     - chip_rework.rst
    * - final_h
      - both
      - flat timing on lane_full_6 and ptr_full_3
@@ -467,4 +527,4 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not recorded
      - flat_timing_final_h.rst
 
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_detours_h). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_hold_h1). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).

@@ -221,3 +221,48 @@ The GDS of chip_detours_h passed the density deck and the main deck on its windo
 
 The project's own checks on chip_detours_h and ptr_full_3: OUTLINE PASS, SCAN PASS (5,057 and 5,056 cycles, 0.0% apart), IR PASS (combined VDD 0.293%, VSS 0.201%), PADS PASS (7.8 mA per core supply pad of 747), FLAT FAIL on setup only (-1.207 ns, equal to sign-off; ``flat_timing_final_h.rst``). The four-state simulation and the latency bench ran on this RTL in the same pass earlier (FOUR-STATE PASS; 10 cycles in each lane) and were not run again.
 
+
+Mend and hold stages on chip_h (runs chip_mend_h0, chip_mend_h1, chip_hold_h0, chip_hold_h1)
+----------------------------------------------------------------------------------------------
+
+The misses that ptr_full_3 left on the detour stage's database (9_detours, run chip_detours_h) are mended in a stage of their own (``flow/chip/mend.tcl`` and ``flow/chip/mend_route.tcl``, 9_detours to 9_mended), on the flow's extraction of 9_detours at the slow corner:
+
+- design rules: 81 drivers whose nets reach 90% of their Liberty capacitance limit or carry over 90% of the 2.507 ns slew limit;
+- setup: 15 drive-1 and drive-2 cells on failing func paths (clk) that drive more than 45 or 90 fF;
+- clock slew: 25 leaf clock nets whose flop clock pins see more than 0.16 ns at the slow corner (about 0.13 ns at the typical one).
+
+A buffer or inverter among the drivers is resized to drive 8 (43 cells); every other driver gets a buf_8 beside it that takes over its net (53 buffers). Of the 25 clock nets, 17 drivers lay beyond 60 um of all their flops and moved to the flops' centre, and 12 new copies of a driver took the flops beyond 60 um of it; every one of the 25 nets routes again. The changed cells are legalized with the others locked: 125 cells, 245 nets without wires.
+
+Run chip_mend_h0 routed those 245 nets after a global route on the routed database, as the detour stage does. That global route counts the routed wires as obstacles and routes only the nets that have none: it gave the 245 nets 376,293 um (about 1,500 um a net) after 50 rounds of overflow removal, and one clock net of four flops 300 um apart (``clock_split_428_net``) went east round the lanes and west into the pad ring. The flow's extraction read setup -3.850 ns and hold -2.331 ns at the slow corner, with 2.92 ns of wire delay on that clock net; the database was discarded.
+
+Run chip_mend_h1 takes the guides from a global route of every net instead: the edited database is written with the 245 nets unrouted, every signal wire is then taken off in that session alone, and a global route of all nets with the global-route stage's layer adjustments (0.2 on Metal2 and Metal3, 0.1 above) writes the guides. A second session reads the edited database and the guides; the detailed router keeps the wires that are there and routes the 245 nets, from 8,605 violations to none in eight passes (the last, on stubborn tiles, took 21 minutes), and one antenna round put 16 diodes and routed clean. Both sessions took 66 minutes at twelve threads (the global route of every net under 3 of them). The flow's extraction then gives setup -1.127 ns (TNS -9.535 ns) at the slow corner, against -1.400 ns (TNS -21.72 ns) on 9_detours; shift setup +12.419 ns; the forwarded transmit clock's window unchanged (+0.682 / +1.988 ns slow, +0.943 / +2.266 ns fast). Read-only probes of the same database with the kit's extraction rules, scaled as sign-off scales them: no flop clock pin over 0.14 ns at the typical corner (55 over 150 ps in ptr_full_3), the worst 0.152 ns at the slow corner; at the slow corner 17 pins over the slew limit, the worst 3.40 ns on the net of ``_36516_`` (an inv_1 with seven loads over 725 um, which the antenna round gave two new diodes and 540 fF), and 3 pins over their capacitance limits.
+
+Hold, though, was missed: -0.113 ns at the fast corner (TNS -1.995 ns) and -0.106 ns at the slow one, on short paths into the query registers and the input registers. The three moved drivers of the query clock tree (``clknet_5_1_0``, ``5_6_0`` and ``5_13_0`` of ``q_clk``) now take the long wire on their inputs, and ``clkbuf_5_13_0`` reads 0.369 ns at the fast corner, so ``q_time[15]``, whose D pin ``head_time[15]`` drives directly, captures late.
+
+A hold round follows (``flow/chip/mend_hold.tcl``, 9_mended to 9_final): the ECO's hold repair on the extracted routes in func mode, with the ECO's func constraints, inside an incremental global route with no layer reserve. Run chip_hold_h0 (setup kept, -setup_margin 0) was stopped in its detailed route; run chip_hold_h1 lets hold come first (-allow_setup_violations, margin 0.04 ns), since the query registers sit on the setup paths that still fail and a hold miss is not mended by a slower clock. It put 84 delay cells (dlygate4sd3_1) on 82 endpoints and routed 167 nets, from 4,562 violations to none, then one antenna round of 2 diodes, 61 minutes. The flow's extraction: setup -1.596 ns (TNS -11.06 ns), hold -0.132 ns at the fast corner (TNS -0.329 ns) and -0.013 ns at the slow one. The remaining hold misses are new: three scan paths inside the cluster unit (``g_entry[30].fields[45]`` to ``g_entry[14].fields[43]``/SCD), whose capturing clock split net (``clock_split_66``) the round's detailed router rerouted, now 0.274 ns at the fast corner.
+
+Sign-off run ptr_mend_1 (``signoff run signoff/tully_ptr.toml --only slack,electrical,clocks,parasitics,corners --out build/signoff/ptr_mend``, SIGNOFF FAIL as a partial run) on chip_hold_h1's database:
+
+- clocks: every item passes, clock slew at the typical corner included (55 pins over 150 ps in ptr_full_3); the check fails only on its pending row, which has nothing left to hold;
+- slack: setup -1.428 ns (``q_above[23]`` to ``q_skip``), 19 of 11,057 endpoints, -6.235 ns in all (36 endpoints and -13.40 ns in ptr_full_3); hold -0.105 ns at the fast corner on 3 endpoints and -0.062 ns at the typical one on 1, the scan paths above, in func and shift;
+- electrical: slew over the limit on 27 pins at the slow corner (worst 3.413 ns on the net of ``_36516_``), capacitance on 8 (worst 539.3 fF at ``_36516_``, an inv_1, and 429.8 fF at ``place18017``), 5 at the typical corner and 2 at the fast one; 22 and 29 in ptr_full_3;
+- parasitics and corners pass.
+
+A last round that repeated the hold round with the ECO's design repair ahead of the hold repair (9_hold to 9_final) was tried twice and is not in the flow. Run chip_final_h2: the design repair found 11 slew, 6 fanout and 13 capacitance misses on the flow's estimate, resized 3 cells (``_36516_`` to inv_2, two buf_1 to buf_4) and put 8 buffers in 26 nets; the hold repair found 19 endpoints and put 23 delay cells; 34 cells and 66 nets, routed to no violation. Its antenna round then stopped the session inside repair_antennas, in the global router's reroute of the diodes' nets (a vector range error), and run chip_final_h3, with a fresh global route ahead of repair_antennas, stopped in the same place; neither wrote a database. The flow's final database is therefore chip_hold_h1's, with its hold misses, and its electrical misses stand.
+
+The GDS of chip_hold_h1 passed the density deck (21 minutes) and the main deck on its windows, 0 markers (GDS FINISH PASS), and the picture ``runs/tully_ptr.png`` is of it. Sign-off run ptr_mend_2 (``--only placement,antenna,structure,crossings,size,equiv``, partial) on the same database: size, placement, equiv, structure, crossings and antenna pass. No whole sign-off run has been made on chip_hold_h1: drc, lvs, ir, power, the function checks and the rest were not run on it, and the project's own checks (scan shift, outline, IR, pad currents, flat timing) were not run again; the last whole run remains ptr_full_3 on chip_detours_h.
+
+Excerpts. The flow's summary of chip_hold_h1 (``build/tully_ptr/reports/9_final/summary.rpt``, func mode)::
+
+   fast: worst setup 0.943 ns, tns 0.000 ns; worst hold -0.132 ns, tns -0.329 ns
+   slow: worst setup -1.596 ns, tns -11.061 ns; worst hold -0.013 ns, tns -0.013 ns
+   tx_clk_fwd  setup 0.682 / hold 1.988 (slow), 0.943 / 2.266 (fast)
+
+Sign-off run ptr_mend_1, its verdict lines::
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   11 of 19 items passed
+   OPEN  slack        31 of 36 items passed
+   PASS  corners      12 of 12 items passed
+   FAIL  clocks       16 of 17 items passed   (fail pending/*: nothing fails under the pending row tully_ptr:clocks)
+   figures: period_ns=8.333 setup_slack_ns=-1.4277 hold_slack_ns=-0.10492
