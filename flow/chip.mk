@@ -53,6 +53,10 @@ CHIP_INPUTS_mend := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/mend.tcl $(CHIP_FLOW)/
 	$(CHIP_BUILD)/9_detours.odb
 CHIP_INPUTS_hold := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/mend_hold.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
 	$(CHIP_BUILD)/9_mended.odb
+CHIP_INPUTS_trim := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/trim.tcl $(CHIP_FLOW)/late.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
+	$(CHIP_BUILD)/9_hold.odb
+CHIP_INPUTS_rules := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/rules.tcl $(CHIP_FLOW)/late.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
+	$(CHIP_BUILD)/9_trim.odb
 CHIP_INPUTS_report_9_final := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_final.odb
 
 # content hashes
@@ -77,6 +81,8 @@ $(CHIP_BUILD)/opens.inputs.sha: $(CHIP_BUILD)/9_eco.odb
 $(CHIP_BUILD)/detours.inputs.sha: $(CHIP_BUILD)/9_opens.odb
 $(CHIP_BUILD)/mend.inputs.sha: $(CHIP_BUILD)/9_detours.odb
 $(CHIP_BUILD)/hold.inputs.sha: $(CHIP_BUILD)/9_mended.odb
+$(CHIP_BUILD)/trim.inputs.sha: $(CHIP_BUILD)/9_hold.odb
+$(CHIP_BUILD)/rules.inputs.sha: $(CHIP_BUILD)/9_trim.odb
 $(CHIP_BUILD)/report_9_final.inputs.sha: $(CHIP_BUILD)/9_final.odb
 $(CHIP_BUILD)/global_route.inputs.sha: $(CHIP_BUILD)/6_cts.odb
 $(CHIP_BUILD)/report_6_cts.inputs.sha: $(CHIP_BUILD)/6_cts.odb
@@ -212,12 +218,34 @@ $(CHIP_BUILD)/9_mended.odb: $(CHIP_BUILD)/mend.inputs.sha
 
 # hold misses that the mend stage's clock edits made, repaired on the extracted routes of 9_mended
 # (flow/chip/mend_hold.tcl)
-$(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/hold.inputs.sha
+$(CHIP_BUILD)/9_hold.odb: $(CHIP_BUILD)/hold.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
 	CHIP_STAGE=9_mended $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_mended.log 2>&1 \
 		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_mended.log; exit 1)
-	CHIP_STAGE=9_mended CHIP_HOLD_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_hold.tcl \
+	CHIP_STAGE=9_mended CHIP_HOLD_OUT=9_hold $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_hold.tcl \
 		> $(CHIP_BUILD)/logs/9_mend_hold.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_mend_hold.log; exit 1)
+
+# delay cells off failing setup paths, weak drivers, design rules and hold on branches, on the extracted
+# routes of 9_hold (flow/chip/trim.tcl), routed along guides (flow/chip/mend_route.tcl)
+$(CHIP_BUILD)/9_trim.odb: $(CHIP_BUILD)/trim.inputs.sha
+	@mkdir -p $(CHIP_BUILD)/logs
+	CHIP_STAGE=9_hold $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_hold.log 2>&1 \
+		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_hold.log; exit 1)
+	CHIP_STAGE=9_hold CHIP_MEND_OUT=9_trim $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/trim.tcl \
+		> $(CHIP_BUILD)/logs/9_trim.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_trim.log; exit 1)
+	CHIP_MEND_OUT=9_trim $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
+		> $(CHIP_BUILD)/logs/9_trim_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_trim_route.log; exit 1)
+
+# design-rule misses that the trim stage's routes left, on the extracted routes of 9_trim
+# (flow/chip/rules.tcl), routed along guides (flow/chip/mend_route.tcl)
+$(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/rules.inputs.sha
+	@mkdir -p $(CHIP_BUILD)/logs
+	CHIP_STAGE=9_trim $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_trim.log 2>&1 \
+		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_trim.log; exit 1)
+	CHIP_STAGE=9_trim CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/rules.tcl \
+		> $(CHIP_BUILD)/logs/9_rules.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_rules.log; exit 1)
+	CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
+		> $(CHIP_BUILD)/logs/9_rules_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_rules_route.log; exit 1)
 
 $(CHIP_BUILD)/9_final.def: $(CHIP_BUILD)/9_final.odb ;
 
