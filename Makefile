@@ -40,7 +40,7 @@ ci:
 	  early_ptr "signoff run signoff/tully_ptr.toml --early build/tully_ptr/1_synth.v --out build/ci/early_ptr" \
 	  floorplan_check "bash scripts/check_floorplan.sh" \
 	  four_state "bash scripts/four_state.sh && bash scripts/four_state.sh --selftest" \
-	  script_cases "bash tests/cases/power/run.sh && bash tests/cases/gds/run.sh"
+	  script_cases "bash tests/cases/power/run.sh && bash tests/cases/gds/run.sh && bash scripts/equiv_rtl.sh --selftest"
 
 # both levels from a clean checkout to GDS, the sign-off command at each, then the project's own checks
 # on the final layouts; every step runs, and the count line says what passed

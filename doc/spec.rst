@@ -563,7 +563,7 @@ RTL freeze
 
 The RTL is frozen from the commit that declares it in the README. A later change to rtl/ needs a reason from a report, a review or a failing test, named in its commit. The last changes before the freeze came from the chip's runs: the cluster unit's oldest-entry prefixes were rebuilt in five levels after a 32-stage ripple missed the clock behind the clock tree, and the configuration unit's calibration end and direction got a reset after the four-state simulation found them unknown.
 
-Three changes came after the freeze, all in the cluster unit, two from timing reports and one from the sign-off rtl report, with the function and the latency unchanged:
+Four changes came after the freeze, all in the cluster unit, three from timing reports and one from the sign-off rtl report, with the function and the latency unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -576,5 +576,7 @@ Three changes came after the freeze, all in the cluster unit, two from timing re
      - synthesis mapped the five-level prefix back to a 26-stage ripple, whose path from the output queue's room flag missed setup by 1.46 ns after global routing (run chip_groute_d)
    * - Bit 0 of that mask is the stored mark of entry 0 itself, not a register of its own
      - the two registers had the same reset, enable and next state, synthesis merged them, and sign-off's rtl check, which starts from free states, then found 350 registers differing from the RTL (run ptr_full_2)
+   * - The window comparison of each entry (``at_least``) joins generate and propagate bits over a binary tree instead of a 17-stage borrow chain
+     - the chain began the worst setup path at sign-off, from the window registers and the entries' time fields to ``q_seed_ghost`` (-1.207 ns in run ptr_full_3, -0.855 ns in run ptr_trim_1), and synthesis kept it as a ripple of about 20 gates (placement run chip_place_s)
 
-The first change was proved equal to the frozen RTL by a sequential equivalence check in Yosys (which fails on a swapped selection); the second keeps a state invariant, which an assertion in the RTL checks in every simulation and which the cluster unit's test fails on a broken wrap; the third holds by construction, since entry 0 lies before the oldest exactly when it is not the oldest, and sign-off's rtl check passed on the netlist of the next pass (run rtl_h). With the new netlist the outline at 53% grows to a core of 1,723.68 x 2,585.52 um and a die of 2,544.48 x 3,409.56 um.
+The first change was proved equal to the frozen RTL by a sequential equivalence check in Yosys (which fails on a swapped selection); the second keeps a state invariant, which an assertion in the RTL checks in every simulation and which the cluster unit's test fails on a broken wrap; the third holds by construction, since entry 0 lies before the oldest exactly when it is not the oldest, and sign-off's rtl check passed on the netlist of the next pass (run rtl_h); the fourth was proved equal to the cluster unit before it by the same kind of check (``scripts/equiv_rtl.sh``, 6,944 equivalence cells proved; its self-test leaves 64 unproven on a comparison that tells a > b). With the new netlist the outline at 53% grows to a core of 1,723.68 x 2,585.52 um and a die of 2,544.48 x 3,409.56 um.

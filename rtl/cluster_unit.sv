@@ -211,15 +211,29 @@ module cluster_unit (
     return first;
   endfunction
 
-  // a >= b as a plain borrow chain, which maps to fewer cells than the comparison operator
+  // a >= b as the carry out of a - b, combined over a binary tree of bit pairs: each bit gives a
+  // generate (a greater there) and a propagate (a not less there), and each level joins pairs of
+  // groups, high over low, so that the comparison takes a bit level, five levels of pairs and a
+  // final OR instead of a 17-stage borrow chain. The borrow chain began the worst path to
+  // q_seed_ghost at sign-off (window_high[1] and g_entry[27].fields[0] to q_seed_ghost, runs
+  // ptr_full_3 and ptr_trim_1), and synthesis kept it as a ripple of about 20 gates (placement run
+  // chip_place_s). Bits above 16 are neutral groups: no generate, full propagate.
   function automatic logic at_least(input logic [16:0] a, input logic [16:0] b);
-    logic carry;
+    logic [31:0] generate_bits;
+    logic [31:0] propagate_bits;
 
-    carry = 1'b1;
-    for (int k = 0; k < 17; k++) begin
-      carry = (a[k] && !b[k]) || ((a[k] || !b[k]) && carry);
+    generate_bits = '0;
+    propagate_bits = '1;
+    generate_bits[16:0] = a & ~b;
+    propagate_bits[16:0] = a | ~b;
+    for (int width = 32; width > 1; width = width / 2) begin
+      for (int j = 0; j < width / 2; j++) begin
+        generate_bits[j] = generate_bits[2 * j + 1] || (propagate_bits[2 * j + 1] && generate_bits[2 * j]);
+        propagate_bits[j] = propagate_bits[2 * j + 1] && propagate_bits[2 * j];
+      end
     end
-    return carry;
+    // carry in 1: a >= b when the whole word generates or propagates
+    return generate_bits[0] || propagate_bits[0];
   endfunction
 
   // clock gate at the root

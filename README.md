@@ -49,6 +49,7 @@ The `signoff` command judges every level. These scripts check what it does not, 
 | `scripts/ir_combined.py` | the two levels' worst static drops added per rail against 3% |
 | `scripts/pad_currents.py` | supply pad currents at the workload's power against the pads' DC limits |
 | `scripts/outline.py` | the outline that the freeze netlist gives at 53% and 1.5, against the chip's core |
+| `scripts/equiv_rtl.sh` | sequential equivalence in Yosys of one RTL unit between a git revision and the working tree, for RTL changes after the freeze that must keep the function |
 | `scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
 | `flow/chip/finish_gds.sh` | seal ring and fill, then the kit's density deck |
 
