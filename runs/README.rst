@@ -526,5 +526,115 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - flat_timing_final_h.rst
+   * - chip_trim_h1
+     - tully_ptr
+     - trim stage (first form, weak drivers of the worst path only) on chip_hold_h1, routed; GDS FINISH PASS; flow extraction; database lost with the machine
+     - -1.058
+     - -7.300
+     - 0.037
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - ptr_trim_1
+     - tully_ptr
+     - sign-off run on chip_trim_h1, --only slack, electrical, clocks, parasitics, corners (partial): clocks pass whole, hold met, setup and electrical open
+     - -0.855
+     - -3.43
+     - 0.064
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_trim_h2, chip_trim_h3
+     - tully_ptr
+     - trim stage, stopped: h2 wrote its edits under another run's name, h3's script was edited while it ran; no database
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_trim_h4
+     - tully_ptr
+     - trim stage as committed on chip_hold_h1: 538 buffers, 328 resizes, 1,634 nets routed (32 minutes); flow extraction; database lost with the machine
+     - -1.32
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - chip_rules_h4
+     - tully_ptr
+     - rules stage on chip_trim_h4: own estimate -0.61 ns setup, +0.04 ns hold before routing; cut off in its detailed route by the machine's shutdown, no database
+     - not run
+     - not run
+     - not run
+     - not run
+     - 38 router violations when cut off
+     - not recorded
+     - chip_rework.rst
+   * - lane_full_7
+     - tully_lane
+     - whole sign-off run on the lane rebuilt from an empty build folder: SIGNOFF PASS, 28 checks, figures equal to lane_full_6
+     - +0.305
+     - 0
+     - 0.037
+     - 0
+     - pass
+     - 173,141
+     - chip_rework.rst
+   * - chip_place_h2
+     - tully_ptr
+     - placement from an empty build folder on the committed flow and the RTL before the window comparison's change; ideal clocks
+     - -0.407
+     - -1.752
+     - not run
+     - 0
+     - not run
+     - 611,687
+     - chip_rework.rst
+   * - chip_groute_h2
+     - tully_ptr
+     - clock trees and global route on chip_place_h2, equal to chip_groute_h
+     - -1.313
+     - -18.834
+     - -0.111
+     - 0
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_place_s
+     - tully_ptr
+     - placement trial with ABC's speed script (ABC_AREA = 0); stopped in its clock-tree stage
+     - -0.826
+     - -2.179
+     - not run
+     - 0
+     - not run
+     - 613,802
+     - chip_rework.rst
+   * - chip_place_t
+     - tully_ptr
+     - placement with the window comparison as a tree (current RTL); ideal clocks
+     - -0.040
+     - -0.040
+     - not run
+     - 0
+     - not run
+     - 609,960
+     - chip_rework.rst
+   * - chip_groute_t
+     - tully_ptr
+     - clock trees and global route on chip_place_t
+     - -0.806
+     - -10.955
+     - -0.105
+     - 0
+     - not run
+     - not recorded
+     - chip_rework.rst
 
 Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_hold_h1). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).

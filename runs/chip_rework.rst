@@ -266,3 +266,38 @@ Sign-off run ptr_mend_1, its verdict lines::
    PASS  corners      12 of 12 items passed
    FAIL  clocks       16 of 17 items passed   (fail pending/*: nothing fails under the pending row tully_ptr:clocks)
    figures: period_ns=8.333 setup_slack_ns=-1.4277 hold_slack_ns=-0.10492
+
+Trim and rules stages on chip_hold_h1 (runs chip_trim_h1 to chip_trim_h4, chip_rules_h4, ptr_trim_1)
+-----------------------------------------------------------------------------------------------------
+
+Two stages follow the hold round, each on the flow's extraction of the stage before it and each routed along the guides of a global route of every net (``flow/chip/mend_route.tcl``); their shared procedures are in ``flow/chip/late.tcl``.
+
+- The trim stage (``flow/chip/trim.tcl``, 9_hold to 9_trim) takes the delay cells off failing setup paths, puts a buffer beside every weak driver with negative setup slack (a drive-1 cell over 20 fF or a drive-2 cell over 50 fF gets a buf_4, over 60 fF a buf_8; a buf or inv of size 1 or 2 is resized to 4), leaves the scan-enable tree alone, and then runs design repair (buf_1, buf_2 and the delay cells barred) and hold repair at a 0.04 ns margin with setup kept.
+- The rules stage (``flow/chip/rules.tcl``, 9_trim to 9_final) mends the slew and capacitance misses that the trim stage's routes leave (a buffer or inverter one size up, else a buf_8 or buf_16 beside the driver), clocks a register later by one or two delay cells in front of its clock pin where its D misses setup and its Q has room (useful skew), and repairs hold again.
+
+Run chip_trim_h1, an earlier form of the trim stage that buffered only the weak drivers of the worst path, gave on the flow's extraction setup -1.058 ns (TNS -7.300 ns) at the slow corner and hold +0.037 ns at the fast one, and its GDS passed the density and main decks (GDS FINISH PASS). Sign-off run ptr_trim_1 on it (``--only slack,electrical,clocks,parasitics,corners``, partial):
+
+- slack: setup -0.855 ns on 14 endpoints (TNS -3.43 ns), from ``g_entry[27].fields[0]`` to ``q_seed_ghost``; hold +0.064 ns, met (-0.105 ns in ptr_mend_1);
+- clocks: 16 of 16 items pass;
+- electrical: slew over the limit on 8 pins at the slow corner (worst 2.744 ns at ``lane_diode_378``, on a net of a lane's ``res_data[62]`` output), capacitance on 4 at the slow corner (``place19156`` 689.8 fF against 600 fF, ``r_pick_above[13]`` 338.7 fF, and flops of ``hit_ghost[5]`` and ``g_entry[13].fields[22]``) and on 2 at the typical one;
+- parasitics and corners pass.
+
+Runs chip_trim_h2 and chip_trim_h3 were stopped and left no database: in h2 a loop variable of the same name overwrote the output name, so the route session read the edits of h1; in h3 the script was edited while its session ran, and OpenROAD, which reads a script as it goes, stopped on a half-written line.
+
+Run chip_trim_h4 is the trim stage as it stands: 5 delay cells out, 538 buffers and 328 resizes, 1,634 nets routed in 1,912 s at twelve threads and one antenna round of 4 diodes. Its extraction gave -1.32 ns, the worst path through ``fanout19700``, a buf_1 that the design repair had put at 683 fF and 4.46 ns of slew; the rules stage's design-rule mending takes that net. Run chip_rules_h4 then estimated, before its route, 9 nets mended (2 drivers resized, 7 buffers), 16 registers clocked later by 16 delay cells (``hit_time[19]`` to ``hit_time[23]`` of both calibration units, ``ev_ghost[0]`` and ``[1]``, ``q_seed_ghost``, ``q_skip``, ``r_join_above`` and ``r_join_below``), 36 hold buffers and no branch cells, for setup -0.61 ns and hold +0.04 ns on its own estimate. Its detailed route was in its last pass over 38 violations when the machine was shut down; the build folder did not survive, so chip_trim_h4 and chip_rules_h4 have no database and no extraction of their own, and neither stage has yet run through on a routed database to a sign-off run. The figures of chip_trim_h1 and ptr_trim_1 are from the logs and reports of that session, read before the shutdown.
+
+A rebuild on a new machine and the window comparison (runs lane_full_7, chip_place_h2, chip_groute_h2, chip_place_s, chip_place_t, chip_groute_t)
+----------------------------------------------------------------------------------------------------------------------------------------------------
+
+The next session's machine held no build folder, so both levels were built again from the committed files. The lane (``make lane-gds lane-views lane-picture``, about 20 minutes at the flow's thread counts) gave the same layout picture, and its whole sign-off run lane_full_7 (``signoff run signoff/tully_lane.toml --out build/signoff/lane -j 4 --record``, 93 minutes) gave SIGNOFF PASS, 28 checks, with every figure in ``signoff.csv`` unchanged (setup +0.305 ns, hold +0.037 ns, 2.503 mW). The chip's flow as committed, from synthesis to global routing, repeated the earlier pass exactly: placement (chip_place_h2) at -0.407 ns slow setup, and global routing (chip_groute_h2) at -1.313 ns (TNS -18.834 ns) slow setup and -0.111 ns fast hold, the figures of chip_groute_h.
+
+Synthesis leaves the chip's deepest logic to ABC, whose area script in the flow recovers area on every path up to the longest one it sees. A zero-wire timing of the synthesized netlist at the slow corner (OpenSTA with ideal clocks and no parasitics, slack against the 8.333 ns clock) showed the cluster unit's paths stretched to the limit: from the before-oldest mask through a 30-stage ripple of nor2b and buffer cells to ``r_join_above`` (-0.055 ns), ``ev_ghost`` (+0.028 ns) and ``q_skip`` (+0.318 ns). Two synthesis variants were read the same way:
+
+- a delay target for ABC (``ABC_CLOCK_PERIOD_IN_PS`` of 6000 and 5000 ps) gave the same netlist to the byte: the area script has no ``{D}`` for the target to replace;
+- the speed script (``ABC_AREA = 0``) took those paths to +2.2 ns and used 3,100 fewer cells for 0.7% more area, but left the window comparison's 17-stage borrow chain as a ripple of about 20 AOI cells: its placement (run chip_place_s) missed setup by 0.826 ns (TNS -2.179 ns) on ``window_low[0]`` to ``q_seed_ghost``, against -0.407 ns for the area script. It was stopped in its clock-tree stage.
+
+That borrow chain begins the path that failed at sign-off in ptr_full_3 and ptr_trim_1, so the cluster unit's ``at_least`` now joins generate and propagate bits over a binary tree (tully-ptr specification, section RTL freeze). The change is proved equal to the unit before it (``scripts/equiv_rtl.sh``, 6,944 equivalence cells; the self-test leaves 64 unproven on a comparison that tells a > b), the core unit tests pass (124 of 124), and the chip's function checks pass on it (run function_ptr_t: bench 18 of 18, coverage 99.30% of lines and 97.81% of branches, mutants 27 of 30 and 15 of 20). With the area script, the new netlist's zero-wire slacks are +1.273 ns at ``r_join_above``, +1.813 ns at ``q_skip``, +2.074 ns at ``ev_ghost`` and +3.500 ns at ``q_seed_ghost``; the worst is now the centroid division into ``out_data`` (+0.213 ns). The core's outline does not move (1,723.68 x 2,585.52 um).
+
+On the flow as committed, the new netlist's placement (chip_place_t) gives -0.040 ns slow setup on one endpoint (``u_cal_b.hit_time[23]``), and its global route (chip_groute_t) -0.806 ns (TNS -10.955 ns) at the slow corner and -0.105 ns (TNS -0.379 ns) hold at the fast one, against -1.313 ns (TNS -18.834 ns) and -0.111 ns (TNS -1.652 ns) on the old netlist. Its worst paths run from ``q_above[24]`` to ``ev_ghost[1]`` (-0.806 ns) and inside calibration unit B from ``record[19]`` to ``hit_time[23]`` (-0.795 ns).
+
+The placement shows why the cluster unit's wires are long: its 5,894 named cells, 4,096 of them the hold line's entries, lie along the west logic column from y 726 to 2,608 um (10% to 90% of them between 888 and 2,366 um) in a column 523 um wide, so the window registers reach the 32 entries over about 900 um and the entries' flags gather to ``q_seed_ghost`` over as much. A placement region for the unit was not tried: this version of the global placer treats regions as hard fences with their own bin grids, and its timing-driven rebuffering has been reported to crash on them; a floorplan that puts the unit beside the lanes' outputs is the larger change that would shorten these wires.
