@@ -42,7 +42,7 @@ done <<RUNS
 +test=workload +seed=1
 +test=registers
 +test=same_strip
-+test=ghosts +seed=2
++test=ghosts,window_edges +seed=2
 +test=retire,retire_order +seed=3
 +test=epoch,quiet_horizon
 +test=stall

@@ -895,6 +895,68 @@
     settle();
   endtask
 
+  // neighbour times at the window's edges, in every place of the hold line
+  // Two results on adjacent strips, the second inside the window by k (time WINDOW - k before or after
+  // the first) or outside it by k + 1, for k from 0 to 610 in steps that grow, so that the two times
+  // and the window's ends first differ at every bit position of the comparison; the first result
+  // leaves the hold line first and looks for the second among its neighbours. A lone result on a far
+  // strip comes first in about half of the trials, so that the second result lands in even and odd
+  // places alike, and the trials go round the 32 places of the hold line many times for each window.
+  // The base time takes random low bits.
+  task automatic test_window_edges();
+    int windows [2] = '{1000, 12345};
+    int steps [15] = '{0, 1, 2, 3, 5, 8, 13, 21, 34, 55, 89, 144, 233, 377, 610};
+    int k;
+    int dt;
+    int first;
+    bit [23:0] t;
+    bit [47:0] word_a;
+    bit [47:0] word_b;
+
+    setup_strips(0, 63);
+    for (int s = 20; s < 24; s++) begin
+      write_fixed_record(s, END_A, 16'h1000, 8'h40);
+      write_fixed_record(s, END_B, 16'h1000, 8'h40);
+    end
+    write_fixed_record(5, END_A, 16'h1000, 8'h40);
+    write_fixed_record(5, END_B, 16'h1000, 8'h40);
+    foreach (windows[w]) begin
+      set_window(16'(windows[w]), 16'd10000);
+      settle();
+      for (int trial = 0; trial < 480; trial++) begin
+        t = timestamp_at($realtime) + 24'(random_range(0, 100000));
+        k = steps[trial % 15];
+        case ((trial / 15) % 4)
+          0: dt = -(windows[w] - k);
+          1: dt = windows[w] - k;
+          2: dt = -(windows[w] + 1 + k);
+          default: dt = windows[w] + 1 + k;
+        endcase
+        first = 20 + 2 * (trial % 2);
+        if (random_value() % 2 == 0) begin
+          pair_words(5, t, 0, 60, word_a, word_b);
+          void'(link_word(END_A, word_a));
+          void'(link_word(END_B, word_b));
+          links_wait();
+          #200.0;
+        end
+        pair_words(first, t, 0, 60, word_a, word_b);
+        void'(link_word(END_A, word_a));
+        void'(link_word(END_B, word_b));
+        links_wait();
+        #200.0;
+        pair_words(first + 1, t + 24'(dt), 0, 60, word_a, word_b);
+        void'(link_word(END_A, word_a));
+        void'(link_word(END_B, word_b));
+        links_wait();
+        #800.0;
+      end
+      settle();
+    end
+    read_counters();
+    settle();
+  endtask
+
   // retirement of heads
 
   // An earlier hit from end B follows the latest one, whose time has bit 14 set. Two heads that arrive
@@ -1797,6 +1859,7 @@
       "registers": test_registers();
       "same_strip": test_same_strip();
       "ghosts": test_ghosts();
+      "window_edges": test_window_edges();
       "retire": test_retire();
       "retire_order": test_retire_order();
       "epoch": test_epoch();
