@@ -636,5 +636,45 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - chip_rework.rst
+   * - chip_route_t
+     - tully_ptr
+     - detailed routing of chip_groute_t, two antenna rounds (231 and 8 diodes), 133 minutes at twelve threads; flow extraction
+     - -1.847
+     - -709.4
+     - -0.129
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - ptr_route_t
+     - tully_ptr
+     - sign-off run on chip_route_t's routed database, --only slack, electrical, clocks, parasitics, corners (partial): parasitics and corners pass
+     - -1.685
+     - -580.2
+     - -0.083
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_ecof_t
+     - tully_ptr
+     - the ECO's func round on chip_route_t: 549 weak-driver, pad and clock buffers, 66 rule buffers, 91 hold buffers, 1,234 nets routed (71 minutes); shift round stopped; flow extraction
+     - -1.107
+     - -9.358
+     - -0.181
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - ptr_ecof_t
+     - tully_ptr
+     - sign-off run on chip_ecof_t's database, --only slack, electrical, clocks, parasitics, corners (partial): parasitics and corners pass
+     - -0.946
+     - -5.287
+     - -0.140
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
 
 Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_hold_h1). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).

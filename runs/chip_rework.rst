@@ -301,3 +301,31 @@ That borrow chain begins the path that failed at sign-off in ptr_full_3 and ptr_
 On the flow as committed, the new netlist's placement (chip_place_t) gives -0.040 ns slow setup on one endpoint (``u_cal_b.hit_time[23]``), and its global route (chip_groute_t) -0.806 ns (TNS -10.955 ns) at the slow corner and -0.105 ns (TNS -0.379 ns) hold at the fast one, against -1.313 ns (TNS -18.834 ns) and -0.111 ns (TNS -1.652 ns) on the old netlist. Its worst paths run from ``q_above[24]`` to ``ev_ghost[1]`` (-0.806 ns) and inside calibration unit B from ``record[19]`` to ``hit_time[23]`` (-0.795 ns).
 
 The placement shows why the cluster unit's wires are long: its 5,894 named cells, 4,096 of them the hold line's entries, lie along the west logic column from y 726 to 2,608 um (10% to 90% of them between 888 and 2,366 um) in a column 523 um wide, so the window registers reach the 32 entries over about 900 um and the entries' flags gather to ``q_seed_ghost`` over as much. A placement region for the unit was not tried: this version of the global placer treats regions as hard fences with their own bin grids, and its timing-driven rebuffering has been reported to crash on them; a floorplan that puts the unit beside the lanes' outputs is the larger change that would shorten these wires.
+
+Detailed routing of the new netlist (runs chip_route_t, ptr_route_t) and the bench's window-edge test
+------------------------------------------------------------------------------------------------------
+
+Detailed routing of chip_groute_t (``make chip-route``, 133 minutes at twelve threads, against 151 for chip_route_h) ended with no router violation after two antenna rounds (231 and 8 diodes). The flow's extraction reads setup -1.847 ns at the slow corner (-2.071 ns for chip_route_h) but TNS -709.4 ns (-59.90 ns), and hold -0.331 ns at the slow corner and -0.129 ns at the fast one. A partial sign-off run on the routed database (ptr_route_t: ``--only slack,electrical,clocks,parasitics,corners`` with a copy of the configuration that reads 8_route.odb, kept outside the repository) gives:
+
+- slack: setup -1.685 ns, 768 of 11,059 endpoints, -580.2 ns in all, from ``u_cluster.in_valid[1]`` to ``g_entry[26].fields[19]``; hold -0.263 ns at the slow corner, -0.156 ns at the typical one and -0.083 ns at the fast one, on 34 scan paths into the cluster unit (``u_config.toggle_last[1]`` to ``u_cluster.in_data[2][15]``/SCD);
+- electrical: slew on 33 pins at the slow corner, up to 3.217 ns at the enable of entry 31's fill clock gate, and capacitance on 36, up to 419.8 fF at ``place19323``;
+- clocks: 117 of 5,000 clock pins over 150 ps at the typical corner, up to 283.5 ps at ``g_entry[13].fields[10]``;
+- parasitics and corners pass.
+
+The worst path is the hold line's fill path: from the input register's valid bits through the arrival order to the fill data of all 32 entries, where an o21ai_1 drives 149 fF at 2.23 ns of slew, an inv_1 134 fF, a nand2_1 132 fF, and a delay cell that the global-route stage's hold repair put on the D pin adds 1.16 ns. These weak drivers are what the ECO's func round buffers; at global route the same paths were within the -0.806 ns of chip_groute_t. The routed figures are before any post-route stage and so are not comparable with the final databases of the earlier RTL.
+
+Mutant 28 of the chip's mutant run on the new RTL, a node of entry 29's window comparison tree stuck at 0, survived the bench (run function_ptr_t, 27 of 30). A bench test now sends pairs of results on adjacent strips whose second time lies inside the window by k or outside it by k + 1, for k from 0 to 610 in growing steps, at both ends of two windows (1,000 and 12,345), with a lone result first in about half of the trials so that the neighbour lands in every place of the hold line; it runs after the ghosts test, since the bench allows 12 runs. A first form with random times inside the window did not catch the mutant (function_ptr_w); the second did (function_ptr_w2: bench 18 of 18, coverage 99.30% of lines and 97.81% of branches, mutants 28 of 30 and 15 of 20). Seven survivors remain, none of them in the changed comparison: 25 and 102 (the cluster unit's clock enable and open flags), 27 (a lane's retire order), 91 (the sum stage's clock gate), 94 (calibration unit A's hit take), 99 (a lane's horizon idle count) and 105 (a lane's read flag); each still needs a better test.
+
+The ECO's func round on the new netlist (runs chip_ecof_t, ptr_ecof_t)
+----------------------------------------------------------------------
+
+The ECO (``make build/tully_ptr/9_eco.odb``) was started on chip_route_t. Its func round put 549 buffers on weak drivers, input pads and clock nets (estimate then -0.87 ns, TNS -5.49 ns, against -1.847 ns and TNS -709.4 ns on the extraction before it: the fill path's weak drivers were the bulk), resized 17 cells and put 66 buffers for design rules, repaired setup to an estimate of -0.394 ns on 5 endpoints, put 91 hold buffers, and routed 1,234 nets again with two antenna rounds (25 and 1 diodes), to no router violation in 71 minutes; the open-net route after it found no net without wires. The shift round had started when it was stopped, so that the session could end between runs; 9_eco.odb was not written, and the next run of ``make chip-final`` redoes the whole ECO.
+
+The func round's routed database (9_eco_func_routed.odb, run chip_ecof_t), timed by the flow's stage timing under another stage name (its extraction at one corner a session): setup -1.107 ns (TNS -9.358 ns) at the slow corner, hold -0.181 ns (TNS -1.845 ns) at the fast one and -0.044 ns at the slow one. A partial sign-off run on it (ptr_ecof_t, a copy of the configuration that reads that database, outside the repository):
+
+- slack: setup -0.946 ns on 14 of 11,059 endpoints, -5.287 ns in all, the worst from ``u_fifo_a.rd_bin[0]`` to ``u_cal_a.hit_0_charge[3]``, no longer in the cluster unit; hold -0.140 ns at the fast corner on 20 endpoints and -0.106 ns at the typical one on 2, on the fill path from ``in_data[1][17]`` to ``g_entry[24].fields[17]``, in func and shift;
+- electrical: slew on 13 pins at the slow corner (worst 3.037 ns at ``_39798_/B``) and capacitance on 28 (worst 363.4 fF at ``_35682_``), 9 at the typical corner;
+- clocks: 47 of 5,000 clock pins over 150 ps at the typical corner, up to 562.1 ps at ``g_entry[8].fields[9]``;
+- parasitics and corners pass.
+
+For comparison, the earlier RTL's whole ECO (both rounds, chip_final_h) read -3.179 ns on the flow's extraction, and its detour stage's database -1.207 ns at sign-off (ptr_full_3). The later stages (the shift round, detours, mend, hold, trim, rules), the GDS and a whole sign-off run have not run on the new netlist.
