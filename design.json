@@ -68,10 +68,10 @@
       "+test=registers",
       "+test=same_strip",
       "+test=ghosts,window_edges +seed=2",
-      "+test=retire,retire_order +seed=3",
+      "+test=retire,retire_order,retire_wrap +seed=3",
       "+test=epoch,quiet_horizon",
-      "+test=stall",
-      "+test=link_reset",
+      "+test=stall,cluster_pause",
+      "+test=link_reset,line_reuse",
       "+test=resets,reset_in_flight",
       "+test=mixed +seed=4",
       "+test=mixed +seed=5",

@@ -1853,6 +1853,152 @@
     settle();
   endtask
 
+  // old heads on a lane's first strip while its last strip holds the latest entry, which the retire
+  // engine finds live in every round, so each round must still come back to the first strip
+  task automatic first_strip_case(int e, int lane);
+    bit [23:0] t;
+    int first;
+    first = 16 * lane;
+    frame_flush();
+    t = timestamp_at($realtime);
+    send_hit(e, first + 15, t + 24'd12000, random_range(20, 60));
+    send_hit(e, first, t, random_range(10, 60));
+    send_hit(e, first, t + 24'd10, random_range(10, 60));
+    send_hit(e, first, t + 24'd6000, random_range(20, 60), 1000.0);
+    send_hit(1 - e, first, t + 24'd6100, random_range(20, 60), 300.0);
+  endtask
+
+  task automatic test_retire_wrap();
+    setup_strips(0, 63);
+    set_window(16'd1000, 16'd10000);
+    settle();
+
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int e = 0; e < 2; e++)
+        first_strip_case(e, lane);
+    end
+    frame_flush();
+    settle();
+    read_counters();
+    settle();
+  endtask
+
+  // The hold line has 32 places. A result on strip 42 leaves when the place of a neighbour 30 results
+  // older, which left the line long before, is the next but one to fill. The new result would be a
+  // ghost of the old one, so it must still give its own cluster word. A trial has 31 results, which
+  // moves the old result's place back by one, so 32 trials put it in every place of the line.
+  task automatic line_reuse_case(int old_strip, int new_strip);
+    word_list_t words_a;
+    word_list_t words_b;
+    bit [47:0] word_a;
+    bit [47:0] word_b;
+    bit [23:0] t;
+
+    t = timestamp_at($realtime);
+    pair_words(old_strip, t, 100, 120, word_a, word_b);
+    words_a.push_back(word_a);
+    words_b.push_back(word_b);
+    for (int i = 0; i < 29; i++) begin
+      pair_words(2 * (i % 15), t + 24'(40 * i), random_range(-500, 500), random_range(40, 100), word_a, word_b);
+      words_a.push_back(word_a);
+      words_b.push_back(word_b);
+    end
+    pair_words(new_strip, t + 24'd100, -100, 10, word_a, word_b);
+    words_a.push_back(word_a);
+    words_b.push_back(word_b);
+    send_streams(words_a, words_b, $realtime + 20.0);
+    settle();
+  endtask
+
+  task automatic test_line_reuse();
+    setup_strips(0, 63);
+    for (int e = 0; e < 2; e++)
+      write_fixed_record(42, e, 16'h1000, 8'h40);
+    set_window(16'd1000, 16'd10000);
+    settle();
+
+    for (int trial = 0; trial < 32; trial++)
+      line_reuse_case(trial % 2 == 0 ? 41 : 43, 42);
+    read_counters();
+    settle();
+  endtask
+
+  // transmitter resets in a stream of clusters
+
+  // the flags of a transmitter reset, set when the first byte of its write is on the link
+  task automatic expect_tx_reset(int index, bit [7:0] tag);
+    while (word_first[index] < 0.0)
+      #2.0;
+    if (reset_answer_pending)
+      fail("the answer to the previous transmitter reset has not come");
+    model.results_uncertain_before($realtime - 200.0);
+    model.all_pending_optional();
+    tx_lenient = 1;
+    reset_answer = {2'b11, 2'b00, 12'h001, 16'h0004, tag, 8'h00};
+    reset_answer_pending = 1;
+  endtask
+
+  // Both ends complete pairs on strips that are no neighbours, end A in lanes 0 and 1 and end B in
+  // lanes 2 and 3. The first reset holds hits back in both FIFOs, so that they are taken together
+  // after it and their results leave the hold line on consecutive ticks. The second reset comes
+  // delay_bytes link bytes later and stops the tick while those clusters move towards the output.
+  task automatic pause_trial(int delay_bytes);
+    int strips_a [6] = '{0, 16, 2, 18, 4, 20};
+    int strips_b [6] = '{32, 48, 34, 50, 36, 52};
+    bit [23:0] t;
+    bit [7:0] tags [2];
+    int resets [2];
+    real start;
+
+    // partners in the pending queues
+    frame_flush();
+    t = timestamp_at($realtime);
+    for (int i = 0; i < 6; i++) begin
+      void'(link_word(END_B, make_hit(END_B, strips_a[i], t + 24'(200 * i), random_range(20, 60))));
+      void'(link_word(END_A, make_hit(END_A, strips_b[i], t + 24'(200 * i), random_range(20, 60))));
+    end
+    links_wait();
+    #300.0;
+
+    // both links at the full rate, the resets on link A
+    start = $realtime + 20.0;
+    fork
+      begin
+        wait_until(next_posedge(END_A, start));
+        for (int i = 0; i < 6; i++) begin
+          if (i == 2) begin
+            tags[0] = next_tag;
+            resets[0] = config_packet(2'b00, 12'h001, 16'h0004);
+          end
+          void'(link_word(END_A, make_hit(END_A, strips_a[i], t + 24'(200 * i + 40), random_range(20, 60))));
+        end
+        link_idle(END_A, delay_bytes);
+        tags[1] = next_tag;
+        resets[1] = config_packet(2'b00, 12'h001, 16'h0004);
+        expect_tx_reset(resets[0], tags[0]);
+        expect_tx_reset(resets[1], tags[1]);
+      end
+      begin
+        wait_until(next_posedge(END_B, start));
+        for (int i = 0; i < 6; i++)
+          void'(link_word(END_B, make_hit(END_B, strips_b[i], t + 24'(200 * i + 40), random_range(20, 60))));
+      end
+    join
+    settle();
+  endtask
+
+  task automatic test_cluster_pause();
+    setup_strips(0, 63);
+    set_window(16'd1000, 16'd10000);
+    settle();
+
+    // the second reset comes 560 to 800 ns after the first, around the time those results leave
+    for (int delay = 26; delay <= 50; delay++)
+      pause_trial(delay);
+    read_counters();
+    settle();
+  endtask
+
   task automatic run_one(string name);
     case (name)
       "workload": test_workload();
@@ -1870,6 +2016,9 @@
       "reset_in_flight": test_reset_in_flight();
       "mixed": test_mixed();
       "test_mode": test_test_mode();
+      "retire_wrap": test_retire_wrap();
+      "line_reuse": test_line_reuse();
+      "cluster_pause": test_cluster_pause();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
