@@ -1,0 +1,149 @@
+source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/edits.tcl
+
+# hold in shift on the crossings, repaired on branches with func setup kept
+# In shift and capture the link clocks come from the core clock through the clock muxes, so the paths
+# from a link clock's registers into the core clock's become hold paths that only shift mode times, while
+# func times them for setup alone (max_delay). The rules stage clocks registers later by func timing only:
+# on run chip_final_t two delay cells on the clocks of calibration unit A's hit_0_charge registers left
+# their paths from the receive FIFO's entries 0.22 ns short of hold at the fast corner in shift (sign-off
+# run ptr_full_t). A shift session lists every hold path under the margin, pin by pin, and a func session
+# puts delay cells in front of the first input pin back from the endpoint whose func setup slack leaves
+# room for them; buffers and inverters near the slew limit are resized in the same session.
+# CHIP_CROSSING_PASS is paths or insert; CHIP_STAGE names the routed database, whose
+# parasitics extract.tcl has written, CHIP_MEND_OUT the database that flow/chip/mend_route.tcl writes.
+set stage $::env(CHIP_STAGE)
+set pass $::env(CHIP_CROSSING_PASS)
+set list_file $build/reports/${stage}_crossing_hold.txt
+file mkdir $build/reports
+
+# a dlygate4sd3_1 adds about 0.25 ns at the fast corner and 0.7 ns at the slow one
+set margin 0.04
+set fast_delay 0.25
+set slow_delay 0.7
+set setup_room 0.2
+set stops {sg13g2_sdf* sg13g2_df* sg13g2_dl[hl]* sg13g2_*lgcp* sg13g2_IOPad* tully_lane RM_IHPSG13_*}
+
+if {$pass eq "paths"} {
+  read_db $build/$stage.odb
+  read_corners
+  set_corner_rc
+  set ::clock_tree_built 1
+  read_mode shift
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/parasitics/${stage}_$corner.spef
+  }
+  puts "crossing hold on $stage, shift, extracted"
+  report_worst_slack -min
+  set lines {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+    set pins {}
+    foreach point [get_property $path_end points] {
+      lappend pins [get_full_name [get_property $point pin]]
+    }
+    lappend lines [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack] [lreverse $pins]]
+  }
+  set stream [open $list_file w]
+  foreach line $lines {
+    puts $stream $line
+    puts [format "crossing hold: %s at %.3f ns in shift" [lindex $line 0] [lindex $line 1]]
+  }
+  close $stream
+  puts "crossing hold: [llength $lines] endpoints under $margin ns in shift"
+  exit
+}
+
+if {$pass ne "insert"} { fail "CHIP_CROSSING_PASS is $pass, neither paths nor insert" }
+set out $::env(CHIP_MEND_OUT)
+source $flow_dir/late.tcl
+late_session $stage
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set stream [open $list_file]
+set lines [split [string trim [read $stream]] \n]
+close $stream
+puts "crossing hold: [llength $lines] endpoints from the shift session"
+remove_fillers
+set before [cell_states]
+set inserted 0
+set mended 0
+set unmended {}
+set done {}
+foreach line $lines {
+  if {$line eq ""} continue
+  lassign $line endpoint slack pins
+  set count [expr {max(1, min(3, int(ceil(($margin - $slack) / $fast_delay))))}]
+  set need [expr {$count * $slow_delay + $setup_room}]
+  set at ""
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} continue
+    if {[dict exists $done $name]} {
+      set at done
+      break
+    }
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {$name ne $endpoint && [lsearch -glob $stops $ref] >= 0} break
+    if {[late_number [get_property $pin slack_max]] > $need} {
+      set at $pin
+      break
+    }
+  }
+  if {$at eq "done"} continue
+  if {$at eq ""} {
+    lappend unmended $endpoint
+    puts [format "crossing hold: %s at %.3f ns: no input pin on its path has %.2f ns of func setup room" $endpoint $slack $need]
+    continue
+  }
+  set at_name [get_full_name $at]
+  set setup_before [get_property $at slack_max]
+  set iterm [sta::sta_to_db_pin $at]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set cell_name crossing_hold_${mended}_$k
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $at] -load_pins $at \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $cell_name -net_name ${cell_name}_net
+    incr inserted
+  }
+  dict set done $at_name 1
+  puts [format "crossing hold: %s at %.3f ns gets %d delay cells before %s, func setup %.3f ns there, now %.3f ns" \
+    $endpoint $slack $count $at_name $setup_before [get_property [get_pins $at_name] slack_max]]
+  incr mended
+}
+puts "crossing hold: $inserted delay cells on $mended branches, [llength $unmended] endpoints left"
+late_summary crossing_hold "after delay cells"
+
+# buffers and inverters within 10% of the slew limit move up to size 8
+# the flow's extraction put a buf_2 on 877 um of wire just under the limit, where sign-off read 2.567 ns
+# against 2.507 (run ptr_full_t)
+set_max_transition 2.25 [current_design]
+tee -quiet -variable text {report_check_types -max_slew -violators}
+set resized {}
+foreach line [split $text \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line - name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+  if {![llength $pin]} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq "" || [[[$iterm getInst] getMaster] isPad]} continue
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach candidate [$net getITerms] {
+    if {![$candidate isOutputSignal]} continue
+    set inst [$candidate getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $resized [$inst getName]]} continue
+    if {[regexp {^sg13g2_(buf|inv)_(1|2|4)$} $master - kind]} {
+      $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_8]
+      dict set resized [$inst getName] 1
+      puts "crossing hold: $name near the slew limit, [$inst getName] from $master to sg13g2_${kind}_8"
+    } else {
+      puts "crossing hold: $name near the slew limit, driver [$inst getName] ($master) left"
+    }
+  }
+}
+puts "crossing hold: [dict size $resized] drivers resized for slew"
+late_summary crossing_hold "after resizing"
+lassign [unroute_changed $before {}] changed unrouted
+puts "crossing hold: [llength $changed] cells new, resized or moved, $unrouted nets routed again"
+write_edits_and_guides $out
