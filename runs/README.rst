@@ -676,5 +676,75 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - chip_rework.rst
+   * - chip_final_t
+     - tully_ptr
+     - the ECO's shift round, open nets, detour, mend, hold, trim and rules stages on chip_ecof_t as committed (under two hours at twelve threads); flow stage timing; shift hold -0.332 ns
+     - -0.206
+     - -0.232
+     - 0.022
+     - 0
+     - 0 router violations
+     - not recorded
+     - chip_rework.rst
+   * - ptr_full_t
+     - tully_ptr
+     - whole sign-off run on chip_final_t, stopped after 34 minutes (drc, power, IR, levels not judged): shift hold open at -0.221 ns (fast), one slew pin at 2.567 ns; clocks, LVS, gatesim, mutants pass
+     - +0.035
+     - 0
+     - 0.062
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_fan_t
+     - tully_ptr
+     - trial outside the repository: kit fanout limit and no buf_1, buf_2 or delay cells in design and setup repair from placement on; global route, flow stage timing; not adopted
+     - -1.246
+     - -24.063
+     - 0.068
+     - not recorded
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - chip_cross_t
+     - tully_ptr
+     - crossing hold stage on chip_final_t: 9 delay cells on 8 shift hold branches, one buf_2 to buf_8, 17 nets routed (4 minutes); flow stage timing; shift hold +0.024 ns
+     - -0.199
+     - -0.219
+     - 0.025
+     - 0
+     - 0 router violations
+     - 725,176
+     - chip_rework.rst
+   * - ptr_cross_t
+     - tully_ptr
+     - sign-off run on chip_cross_t's database, --only slack, electrical, clocks, parasitics, corners (partial): all pass, only the open list's rows failed
+     - +0.041
+     - 0
+     - 0.063
+     - not run
+     - not run
+     - not recorded
+     - chip_rework.rst
+   * - ptr_full_c
+     - tully_ptr
+     - whole sign-off run on chip_cross_t, SIGNOFF OPEN (29 pass; open: routing, the top-layer row only), 53 minutes; IR combined, pad currents, scan shift and outline pass on it
+     - +0.041
+     - 0
+     - 0.063
+     - 0
+     - 0 markers (863 rules and density)
+     - 725,176
+     - chip_rework.rst
+   * - final_c
+     - both
+     - flat timing on lane_full_7 and ptr_full_c: FLAT PASS, every path into and out of the lanes with slack
+     - +0.041
+     - 0
+     - 0.037
+     - not run
+     - not run
+     - not recorded
+     - flat_timing_final_c.rst
 
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_hold_h1). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_cross_t). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).

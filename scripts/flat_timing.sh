@@ -192,7 +192,7 @@ run_flat() {
     results+=("mode	corner	setup ns	setup TNS ns	setup failing	hold ns	hold TNS ns	hold failing	run time s")
     edges+=("mode	corner	into lanes, setup ns	into lanes, hold ns	out of lanes, setup ns	out of lanes, hold ns")
     latency+=("mode	corner	clock	chip registers mean ns	chip registers max ns	lane clock pins ns	lane registers mean ns	lane minus chip ns")
-    method+=("mode	corner	black boxes	SPEF messages	unannotated	bond nets	dangling	partial	SDC misses	ideal clocks")
+    method+=("mode	corner	bond pads	black boxes	SPEF messages	unannotated	bond nets	dangling	partial	SDC misses	ideal clocks")
     for session in $sessions; do
         [ ${#misses[@]} -gt 0 ] && [ ! -d "$out/$session" ] && continue
         local dir=$out/$session
@@ -208,6 +208,8 @@ run_flat() {
         [ "$(figure "$dir" lanes_linked)" = 4 ] \
             || misses+=("link: $session, $(figure "$dir" lanes_linked) of 4 lanes linked from the lane netlist")
         [ "$(figure "$dir" black_boxes)" = 0 ] || misses+=("link: $session, $(figure "$dir" black_boxes) black boxes")
+        [ "$(figure "$dir" bond_pads)" = 0 ] || [ "$(figure "$dir" bond_pads)" = 61 ] \
+            || misses+=("link: $session, $(figure "$dir" bond_pads) bond pads, not the chip's 61")
         [ "$(figure "$dir" spef_messages)" = 0 ] \
             || misses+=("annotation: $session, $(figure "$dir" spef_messages) warnings in reading SPEF, see $dir/spef.log")
         [ "$(figure "$dir" partially_unannotated)" = 0 ] \
@@ -239,7 +241,7 @@ run_flat() {
                 if (!count) { printf "clk\t%s\t%s\t-\t-\t-", mean, max; exit }
                 printf "clk\t%s\t%s\t%s to %s\t%.3f\t%+.3f", mean, max, low, high, lanes / count, lanes / count - mean
             }' "$dir/latency.tsv")")
-        method+=("$mode	$corner	$(figure "$dir" black_boxes)	$(figure "$dir" spef_messages)	$(figure "$dir" unannotated)	$(figure "$dir" unannotated_bond)	$(figure "$dir" unannotated_dangling)	$(figure "$dir" partially_unannotated)	$(figure "$dir" sdc_misses)	$(figure "$dir" ideal_clocks)")
+        method+=("$mode	$corner	$(figure "$dir" bond_pads)	$(figure "$dir" black_boxes)	$(figure "$dir" spef_messages)	$(figure "$dir" unannotated)	$(figure "$dir" unannotated_bond)	$(figure "$dir" unannotated_dangling)	$(figure "$dir" partially_unannotated)	$(figure "$dir" sdc_misses)	$(figure "$dir" ideal_clocks)")
     done
 
     # the chip's own stage timing of the same database and SDC, with the lanes by their Liberty views
@@ -316,7 +318,7 @@ run_flat() {
         echo "Linking and annotation"
         echo "----------------------"
         echo
-        echo "Dangling drivers have no load and delay nothing. Bond nets join a port to its pad's pad pin and carry no wire in either view."
+        echo "Dangling drivers have no load and delay nothing. Bond nets join a port to its pad's pad pin and carry no wire in either view. Bond pads are metal alone and link as black boxes of their own count."
         echo
         printf '%s\n' "${method[@]}" | rst_table
         echo

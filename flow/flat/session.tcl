@@ -70,7 +70,8 @@ set text [capture link {
   read_verilog $::env(FLAT_CHIP_NETLIST)
   link_design tully_ptr
 }]
-figure link_messages [count_lines $text {^(Warning|Error)}]
+# the bond pads are layout cells of metal alone, with no timing view, so they link as black boxes
+figure link_messages [expr {[count_lines $text {^(Warning|Error)}] - [count_lines $text {^Warning .* module bondpad_70x70 not found}]}]
 if {[sta::top_instance] eq "NULL"} {
   figure done 0
   exit 1
@@ -87,15 +88,22 @@ figure lanes_linked $linked
 
 set leaves 0
 set black_boxes 0
+set bond_pads 0
 set iterator [sta::leaf_instance_iterator]
 while {[$iterator has_next]} {
   set inst [$iterator next]
   incr leaves
-  if {[$inst liberty_cell] eq "NULL"} { incr black_boxes }
+  if {[$inst liberty_cell] ne "NULL"} continue
+  if {[[$inst cell] name] eq "bondpad_70x70"} {
+    incr bond_pads
+  } else {
+    incr black_boxes
+  }
 }
 $iterator finish
 figure leaf_cells $leaves
 figure black_boxes $black_boxes
+figure bond_pads $bond_pads
 
 # parasitics, the chip's first
 # a lane's port nets join the chip's networks only when those already exist
