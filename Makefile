@@ -44,13 +44,17 @@ ci:
 
 # both levels from a clean checkout to GDS, the sign-off command at each, then the project's own checks
 # on the final layouts; every step runs, and the count line says what passed
+# the lane's sign-off runs beside the chip's build, at three jobs, since the chip's long stages take
+# twelve threads of the machine's fifteen cores
+LANE_SIGNOFF_JOBS ?= 3
 SIGNOFF_LANE := build/signoff/lane
 SIGNOFF_PTR := build/signoff/ptr
 signoff:
 	bash scripts/steps.sh \
 	  lane_gds "$(MAKE) lane-gds lane-views lane-picture" \
-	  signoff_lane "signoff run signoff/tully_lane.toml --out $(SIGNOFF_LANE) -j $(JOBS) --record" \
+	  'signoff_lane&' "signoff run signoff/tully_lane.toml --out $(SIGNOFF_LANE) -j $(LANE_SIGNOFF_JOBS) --record" \
 	  chip_gds "$(MAKE) chip-gds chip-picture" \
+	  wait signoff_lane \
 	  signoff_ptr "signoff run signoff/tully_ptr.toml --out $(SIGNOFF_PTR) -j $(JOBS) --record" \
 	  latency "bash tests/latency/run.sh" \
 	  scan_shift "bash scripts/scan_shift.sh build/tully_ptr/9_final.odb build/tully_lane/12_final.odb" \
