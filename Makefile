@@ -40,7 +40,8 @@ ci:
 	  early_ptr "signoff run signoff/tully_ptr.toml --early build/tully_ptr/1_synth.v --out build/ci/early_ptr" \
 	  floorplan_check "bash scripts/check_floorplan.sh" \
 	  four_state "bash scripts/four_state.sh && bash scripts/four_state.sh --selftest" \
-	  script_cases "bash tests/cases/power/run.sh && bash tests/cases/gds/run.sh && bash scripts/equiv_rtl.sh --selftest"
+	  script_cases "bash tests/cases/power/run.sh && bash tests/cases/gds/run.sh && bash scripts/equiv_rtl.sh --selftest \
+	    && bash scripts/antenna_strict.sh --selftest"
 
 # both levels from a clean checkout to GDS, the sign-off command at each, then the project's own checks
 # on the final layouts; every step runs, and the count line says what passed
@@ -54,6 +55,7 @@ signoff:
 	  lane_gds "$(MAKE) lane-gds lane-views lane-picture" \
 	  'signoff_lane&' "signoff run signoff/tully_lane.toml --out $(SIGNOFF_LANE) -j $(LANE_SIGNOFF_JOBS) --record" \
 	  chip_gds "$(MAKE) chip-gds chip-picture" \
+	  'antenna_strict&' "nice bash scripts/antenna_strict.sh build/tully_ptr/8_final.gds tully_ptr" \
 	  wait signoff_lane \
 	  signoff_ptr "signoff run signoff/tully_ptr.toml --out $(SIGNOFF_PTR) -j $(JOBS) --record" \
 	  latency "bash tests/latency/run.sh" \
@@ -68,7 +70,8 @@ signoff:
 	  outline "python3 scripts/outline.py --db build/tully_lane/12_final.odb build/tully_ptr/2_floorplan.odb \
 	    --check build/tully_ptr/9_final.odb" \
 	  script_selftests "bash tests/cases/power/run.sh && bash scripts/scan_shift.sh --selftest \
-	    && bash scripts/four_state.sh --selftest && bash scripts/flat_timing.sh --selftest"
+	    && bash scripts/four_state.sh --selftest && bash scripts/flat_timing.sh --selftest \
+	    && bash scripts/antenna_strict.sh --selftest"
 
 clean:
 	rm -rf build/*

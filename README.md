@@ -64,6 +64,7 @@ The `signoff` command judges every level. These scripts check what it does not, 
 | `scripts/equiv_rtl.sh` | sequential equivalence in Yosys of one RTL unit between a git revision and the working tree, for RTL changes after the freeze that must keep the function |
 | `scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
 | `flow/chip/finish_gds.sh` | seal ring and fill, then the kit's density deck |
+| `scripts/antenna_strict.sh` | the chip's GDS under a stricter copy of the kit's antenna deck, made at run time, in which a diode counts only from the layer that joins it; a ratio up to 220 against a limit of 200 may stand |
 
 ## Layout of the repository
 
