@@ -4,7 +4,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 JOBS ?= 8
 
-.PHONY: all test ci bench unit latency signoff handoff clean FORCE
+.PHONY: all test ci bench unit latency mutant-proofs signoff handoff clean FORCE
 
 all: test
 
@@ -24,6 +24,11 @@ unit:
 latency:
 	bash tests/latency/run.sh
 
+# the chip's surviving mutants, each proved to change no output of its unit
+mutant-proofs:
+	python3 tests/mutants/check.py
+	python3 tests/mutants/check.py --selftest
+
 test: ci
 
 ci:
@@ -32,6 +37,7 @@ ci:
 	  unit_link "bash tests/link/run.sh" \
 	  unit_core "bash tests/core/run.sh" \
 	  latency "bash tests/latency/run.sh" \
+	  'mutant_proofs&' "python3 tests/mutants/check.py && python3 tests/mutants/check.py --selftest" \
 	  function_lane "signoff run signoff/tully_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/function_lane -j $(JOBS)" \
 	  function_ptr "signoff run signoff/tully_ptr.toml --only lock,design,bench,coverage,mutants --out build/ci/function_ptr -j $(JOBS)" \
 	  lane_place "$(MAKE) lane-place" \
@@ -59,6 +65,7 @@ signoff:
 	  wait signoff_lane \
 	  signoff_ptr "signoff run signoff/tully_ptr.toml --out $(SIGNOFF_PTR) -j $(JOBS) --record" \
 	  latency "bash tests/latency/run.sh" \
+	  mutant_proofs "python3 tests/mutants/check.py && python3 tests/mutants/check.py --selftest" \
 	  scan_shift "bash scripts/scan_shift.sh build/tully_ptr/9_final.odb build/tully_lane/12_final.odb" \
 	  four_state "bash scripts/four_state.sh" \
 	  flat_timing "bash scripts/flat_timing.sh --label final \

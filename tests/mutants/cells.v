@@ -1,0 +1,3 @@
+(* blackbox *)
+module sg13g2_slgcp_1 (input CLK, input GATE, input SCE, output GCLK);
+endmodule

@@ -16,7 +16,7 @@ Known weaknesses, besides the open sign-off items:
 
 - `make signoff` has not run whole from a clean checkout, and a rebuild does not fit in one session: synthesis to detailed routing takes about three hours (detailed routing 133 minutes at twelve threads), the post-route stages about three hours and ten minutes (ECO func round 71 minutes, shift round 29, detours 7, mend 26, hold 15, trim 30, rules 6, crossing hold about 12), the GDS 13 minutes and the chip's sign-off run 53 minutes. The final database of chip_cross_t comes from the committed stages, but the ECO's shift round was resumed by hand with the recipe's commands after the func round of an earlier session, and the crossing-hold stage ran in a scratch folder and was adopted into the build with the hashes that its recipe writes.
 - Setup closes by little: +0.041 ns at sign-off and -0.199 ns on the flow's own extraction. The worst paths are the cluster unit's ghost-event registers (`q_above` to `ev_ghost`) and calibration unit A's `hit_0_charge` registers, whose take signal goes from receive FIFO A to the hit scheduler and back, about 1.1 mm each way; both are carried by the rules stage's useful skew. The cluster unit's cells spread along 1.9 mm of the west logic column, and a floorplan that keeps the unit and receive FIFO A nearer the scheduler is the larger fix, not tried.
-- Four mutants of the chip's mutant run survive (25, 94, 99 and 105 of run function_ptr_m1). Each was argued to change no output of the chip, with checks run outside the repository that cannot be rerun from committed files: induction proofs for 94 and 99, a proof at lane level under stated abstractions for 105, and only a 50-cycle bounded check for 25.
+- Four mutants of the chip's mutant run survive (25, 94, 99 and 105 of run function_ptr_m1). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change (`make mutant-proofs`, also in CI), and its self-test refutes four mutants that the bench catches. The proofs of 25 and of the second part of 105 take as given that the cluster unit's hold line never holds more than 32 entries, which the scheduler's line credit is meant to keep and which no proof here shows; the proof of 105 also models the queue macros by a shared free read word (`tests/mutants/README.rst`).
 - The rules stage still judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift; the skew's delay cells in front of clock pins are judged by sign-off only as ordinary cells.
 - The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column, which the detour stage only mends on failing setup paths.
 - The chip SDC sets no fanout limit, which the ECO sets for itself; a trial that set it and barred the smallest buffers from placement on was worse at global route (run chip_fan_t, -1.246 ns against -0.806 ns).
@@ -64,6 +64,7 @@ The `signoff` command judges every level. These scripts check what it does not, 
 | `scripts/equiv_rtl.sh` | sequential equivalence in Yosys of one RTL unit between a git revision and the working tree, for RTL changes after the freeze that must keep the function |
 | `scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
 | `flow/chip/finish_gds.sh` | seal ring and fill, then the kit's density deck |
+| `tests/mutants/check.py` | each surviving mutant of the chip's mutant run proved by induction to change no output of its unit |
 | `scripts/antenna_strict.sh` | the chip's GDS under a stricter copy of the kit's antenna deck, made at run time, in which a diode counts only from the layer that joins it; a ratio up to 220 against a limit of 200 may stand |
 
 ## Layout of the repository
@@ -87,10 +88,11 @@ The project needs the tools installed on the IHP SG13G2 design machine: `signoff
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI set: unit tests, latency, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow to placement, `signoff run --early` at both levels, the floorplan check, the four-state simulation and the scripts' cases; ends with `N passed, N failed` |
+| `make test` | the CI set: unit tests, latency, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow to placement, `signoff run --early` at both levels, the floorplan check, the four-state simulation and the scripts' cases, with the mutant proofs beside them; ends with `N passed, N failed` |
 | `make lane-place`, `make chip-place` | each level's flow to detailed placement; a stage reruns when its inputs' content changes |
 | `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-final`, `make chip-gds` | the later stages of each level; `chip-final` is the timing ECO on the extracted routes (`flow/chip/eco.tcl`, one round a mode), the routing of the nets that its buffers made (`flow/chip/route_opens.tcl`), the routing again of detoured nets on failing paths (`flow/chip/detours.tcl`), the mend stage for design-rule misses, weak drivers on failing paths and slow leaf clock nets, routed along the guides of a global route of every net (`flow/chip/mend.tcl`, `flow/chip/mend_route.tcl`), a hold round after it (`flow/chip/mend_hold.tcl`), the trim and rules stages (`flow/chip/trim.tcl`, `flow/chip/rules.tcl`) and the crossing-hold stage (`flow/chip/crossing_hold.tcl`) |
-| `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, then the own checks on the final layouts; the chip's stages from synthesis to detailed routing take about three hours and its post-route stages about three more (chip_route_t, chip_ecof_t, chip_final_t, chip_cross_t), so a run from a clean checkout is longer than a session |
+| `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, the lane's beside the chip's build, then the own checks on the final layouts; the chip's stages from synthesis to detailed routing take about three hours and its post-route stages about three more (chip_route_t, chip_ecof_t, chip_final_t, chip_cross_t), so a run from a clean checkout is longer than a session |
 | `bash tb/run.sh` | the twelve bench runs outside `signoff` |
 | `make latency` | the per-lane latency bench |
+| `make mutant-proofs` | the proofs of the chip's surviving mutants and their self-test (`tests/mutants/README.rst`) |
 | `bash scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
