@@ -68,7 +68,7 @@
       "+test=registers",
       "+test=same_strip",
       "+test=ghosts,window_edges +seed=2",
-      "+test=retire,retire_order,retire_wrap +seed=3",
+      "+test=retire,retire_order,retire_wrap,free_cycle +seed=3",
       "+test=epoch,quiet_horizon",
       "+test=stall,cluster_pause",
       "+test=link_reset,line_reuse",

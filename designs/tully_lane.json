@@ -53,11 +53,11 @@
       "+test=workload +seed=1",
       "+test=registers",
       "+test=same_strip",
-      "+test=ghosts +seed=2",
-      "+test=retire,retire_order +seed=3",
+      "+test=ghosts,window_edges +seed=2",
+      "+test=retire,retire_order,retire_wrap,free_cycle +seed=3",
       "+test=epoch,quiet_horizon",
-      "+test=stall",
-      "+test=link_reset",
+      "+test=stall,cluster_pause",
+      "+test=link_reset,line_reuse",
       "+test=resets,reset_in_flight",
       "+test=mixed +seed=4",
       "+test=mixed +seed=5",

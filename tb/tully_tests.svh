@@ -1883,6 +1883,55 @@
     settle();
   endtask
 
+  // Lane 0's strip 9 holds in end e's queue a head, two old entries and a partner. A hit of the
+  // other end takes the head and holds the strip up to its cycle 7. A hit of end e on strip 4 enters
+  // the lane five or six cycles after it and moves the horizon past both old entries. The engine reads
+  // the first one in the cycle after the strip's block, which the hit of end e leaves free since it
+  // reads only the other queue, and retires it. The partner comes eight or nine cycles after the
+  // first hit, so its search retires the second old entry and still finds the pair.
+  task automatic free_cycle_case(int e, int step);
+    bit [23:0] t;
+    real first_at;
+    real horizon_at;
+    frame_flush();
+    t = timestamp_at($realtime);
+    send_hit(e, 9, t, random_range(20, 60));
+    send_hit(e, 9, t - 24'd5000, random_range(10, 60));
+    send_hit(e, 9, t - 24'd4900, random_range(10, 60));
+    send_hit(e, 9, t + 24'd100, random_range(20, 60), 300.0);
+
+    // each step moves the words by a fifth of a core cycle against the clock edges
+    @(posedge clk);
+    first_at = next_posedge(1 - e, $realtime + 100.0 + 10.0 * step);
+    horizon_at = next_posedge(e, first_at + 5.0 * clk_period + 0.3);
+    if (horizon_at > first_at + 6.0 * clk_period - 0.3)
+      fail($sformatf("link phases leave no edge 5 to 6 core cycles after %0.1f ns", first_at));
+    fork
+      begin
+        send_at(1 - e, make_hit(1 - e, 9, t + 24'd50, random_range(20, 60)), first_at);
+        send_at(1 - e, make_hit(1 - e, 9, t + 24'd200, random_range(20, 60)), first_at + 70.0);
+      end
+      send_at(e, make_hit(e, 4, t + 24'd6300, random_range(20, 60)), horizon_at);
+    join
+    links_wait();
+    #300.0;
+  endtask
+
+  task automatic test_free_cycle();
+    setup_strips(0, 15);
+    set_window(16'd1000, 16'd10000);
+    settle();
+
+    for (int e = 0; e < 2; e++) begin
+      for (int step = 0; step < 5; step++)
+        free_cycle_case(e, step);
+    end
+    frame_flush();
+    settle();
+    read_counters();
+    settle();
+  endtask
+
   // The hold line has 32 places. A result on strip 42 leaves when the place of a neighbour 30 results
   // older, which left the line long before, is the next but one to fill. The new result would be a
   // ghost of the old one, so it must still give its own cluster word. A trial has 31 results, which
@@ -2019,6 +2068,7 @@
       "retire_wrap": test_retire_wrap();
       "line_reuse": test_line_reuse();
       "cluster_pause": test_cluster_pause();
+      "free_cycle": test_free_cycle();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
