@@ -746,5 +746,25 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - flat_timing_final_c.rst
+   * - antenna_strict_c
+     - tully_ptr
+     - the GDS of chip_cross_t under the strict antenna deck (``scripts/antenna_strict.sh``, one thread, 1,744 s): ANTENNA PASS, 0 markers
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 antenna markers
+     - not recorded
+     - make_signoff_clean.rst
+   * - clean_1
+     - both
+     - ``make signoff`` from a clean checkout of a24035c, stopped by the session's end in the trim stage, after the hold stage (9_hold.odb); lane SIGNOFF PASS with lane_full_7's figures, and every chip database bit for bit that of chip_cross_t
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - make_signoff_clean.rst
 
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_cross_t). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass).
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_cross_t). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

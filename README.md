@@ -14,7 +14,7 @@ Since ptr_full_1 (frozen RTL), the cluster unit's RTL has four changes, three wi
 
 Known weaknesses, besides the open sign-off items:
 
-- `make signoff` has not run whole from a clean checkout, and a rebuild does not fit in one session: synthesis to detailed routing takes about three hours (detailed routing 133 minutes at twelve threads), the post-route stages about three hours and ten minutes (ECO func round 71 minutes, shift round 29, detours 7, mend 26, hold 15, trim 30, rules 6, crossing hold about 12), the GDS 13 minutes and the chip's sign-off run 53 minutes. The final database of chip_cross_t comes from the committed stages, but the ECO's shift round was resumed by hand with the recipe's commands after the func round of an earlier session, and the crossing-hold stage ran in a scratch folder and was adopted into the build with the hashes that its recipe writes.
+- `make signoff` has not yet run whole from a clean checkout. Run clean_1 started it in a fresh clone with an empty build folder and an empty HOME, and the session ended during the chip's post-route stages, after the hold stage, in the trim stage (`runs/make_signoff_clean.rst`). By then the lane had passed its whole sign-off with the figures of lane_full_7, and every chip database that the run had finished was bit for bit the one that ptr_full_c signed off. Running `make signoff` again in that folder takes it on from the last finished stage. The chain takes about seven and a half hours from a clean checkout: the lane 13 minutes, the chip to detailed routing 2 h 43 min (detailed routing 136 minutes at twelve threads), the post-route stages about three hours and ten minutes (ECO func round 75 minutes, up to the hold stage 2 h 40 min), the GDS 13 minutes and the chip's sign-off run 53 minutes, with the lane's sign-off (119 minutes at three jobs) beside the chip's build. The final database of chip_cross_t was reached with the ECO's shift round resumed by hand and the crossing-hold stage adopted from a scratch folder, and run clean_1 repeats both from the committed recipe.
 - Setup closes by little: +0.041 ns at sign-off and -0.199 ns on the flow's own extraction. The worst paths are the cluster unit's ghost-event registers (`q_above` to `ev_ghost`) and calibration unit A's `hit_0_charge` registers, whose take signal goes from receive FIFO A to the hit scheduler and back, about 1.1 mm each way; both are carried by the rules stage's useful skew. The cluster unit's cells spread along 1.9 mm of the west logic column, and a floorplan that keeps the unit and receive FIFO A nearer the scheduler is the larger fix, not tried.
 - Four mutants of the chip's mutant run survive (25, 94, 99 and 105 of run function_ptr_m1). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change (`make mutant-proofs`, also in CI), and its self-test refutes four mutants that the bench catches. The proofs of 25 and of the second part of 105 take as given that the cluster unit's hold line never holds more than 32 entries, which the scheduler's line credit is meant to keep and which no proof here shows; the proof of 105 also models the queue macros by a shared free read word (`tests/mutants/README.rst`).
 - The rules stage still judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift; the skew's delay cells in front of clock pins are judged by sign-off only as ordinary cells.
@@ -37,7 +37,7 @@ The RTL is frozen from this commit. A later change to `rtl/` needs a reason from
 | Sustained hit rate per end (`sustained_mhits`) | at least 16.6 M/s | 16.667 M/s | bench_ptr_prefix |
 | Latency, completing hit register to cluster input | at most 12, equal in every lane | 10 in each of the four lanes | `make latency` |
 | Core outline at freeze | 1.5 tall to wide, 53% | core 1723.68 x 2585.52 um (1.5000), die 2544.48 x 3409.56 um, 53.00% by the freeze netlist, 56.72% as laid out; OUTLINE PASS on the final database | `scripts/outline.py` on chip_cross_t |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | lane: bench, coverage (100% lines, 98.5% branches) and mutants (30 of 30, 19 of 20) pass; chip: bench 18 of 18, coverage (99.30% lines, 98.05% branches) and mutants (29 of 30, 17 of 20) pass | lane_full_3, ptr_full_c, function_ptr_m1 |
+| Function checks | bench, coverage 90%, mutants 85% and 70% | lane: bench, coverage (100% lines, 98.5% branches) and mutants (30 of 30, 19 of 20; 30 of 30 and 20 of 20 in run fn_lane_fc with the free-cycle test) pass; chip: bench 18 of 18, coverage (99.30% lines, 98.05% branches) and mutants (29 of 30, 17 of 20) pass | lane_full_3, fn_lane_fc, ptr_full_c, function_ptr_m1 |
 | Scan shift | two chains within 5% | 5,057 and 5,056 cycles through lanes 0-1 and 2-3, 0.0% apart, three lockup latches, SCAN PASS | `scripts/scan_shift.sh` on chip_cross_t |
 | Four-state reset | no control output unknown | 206 ports over 1,199 cycles, none unknown | `scripts/four_state.sh` |
 | Lane power at the workload | recorded | 2.503 mW, static IR drop 0.053% | lane_full_3, lane_full_4 |
@@ -91,7 +91,7 @@ The project needs the tools installed on the IHP SG13G2 design machine: `signoff
 | `make test` | the CI set: unit tests, latency, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow to placement, `signoff run --early` at both levels, the floorplan check, the four-state simulation and the scripts' cases, with the mutant proofs beside them; ends with `N passed, N failed` |
 | `make lane-place`, `make chip-place` | each level's flow to detailed placement; a stage reruns when its inputs' content changes |
 | `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-final`, `make chip-gds` | the later stages of each level; `chip-final` is the timing ECO on the extracted routes (`flow/chip/eco.tcl`, one round a mode), the routing of the nets that its buffers made (`flow/chip/route_opens.tcl`), the routing again of detoured nets on failing paths (`flow/chip/detours.tcl`), the mend stage for design-rule misses, weak drivers on failing paths and slow leaf clock nets, routed along the guides of a global route of every net (`flow/chip/mend.tcl`, `flow/chip/mend_route.tcl`), a hold round after it (`flow/chip/mend_hold.tcl`), the trim and rules stages (`flow/chip/trim.tcl`, `flow/chip/rules.tcl`) and the crossing-hold stage (`flow/chip/crossing_hold.tcl`) |
-| `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, the lane's beside the chip's build, then the own checks on the final layouts; the chip's stages from synthesis to detailed routing take about three hours and its post-route stages about three more (chip_route_t, chip_ecof_t, chip_final_t, chip_cross_t), so a run from a clean checkout is longer than a session |
+| `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, the lane's beside the chip's build, then the own checks on the final layouts; the chip's stages from synthesis to detailed routing take 2 h 43 min and its post-route stages about three hours more (chip_route_t, chip_ecof_t, chip_final_t, chip_cross_t), so a run from a clean checkout takes about seven and a half hours (run clean_1) |
 | `bash tb/run.sh` | the twelve bench runs outside `signoff` |
 | `make latency` | the per-lane latency bench |
 | `make mutant-proofs` | the proofs of the chip's surviving mutants and their self-test (`tests/mutants/README.rst`) |
