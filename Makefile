@@ -24,10 +24,13 @@ unit:
 latency:
 	bash tests/latency/run.sh
 
-# the chip's surviving mutants, each proved to change no output of its unit
+# the chip's surviving mutants, each proved to change no output of its unit, and the hold line bound
+# that two of the proofs take as given
 mutant-proofs:
 	python3 tests/mutants/check.py
 	python3 tests/mutants/check.py --selftest
+	python3 tests/mutants/line_bound.py
+	python3 tests/mutants/line_bound.py --selftest
 
 test: ci
 
@@ -37,7 +40,8 @@ ci:
 	  unit_link "bash tests/link/run.sh" \
 	  unit_core "bash tests/core/run.sh" \
 	  latency "bash tests/latency/run.sh" \
-	  'mutant_proofs&' "python3 tests/mutants/check.py && python3 tests/mutants/check.py --selftest" \
+	  'mutant_proofs&' "python3 tests/mutants/check.py && python3 tests/mutants/check.py --selftest \
+	    && python3 tests/mutants/line_bound.py && python3 tests/mutants/line_bound.py --selftest" \
 	  function_lane "signoff run signoff/tully_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/function_lane -j $(JOBS)" \
 	  function_ptr "signoff run signoff/tully_ptr.toml --only lock,design,bench,coverage,mutants --out build/ci/function_ptr -j $(JOBS)" \
 	  lane_place "$(MAKE) lane-place" \
@@ -65,7 +69,8 @@ signoff:
 	  wait signoff_lane \
 	  signoff_ptr "signoff run signoff/tully_ptr.toml --out $(SIGNOFF_PTR) -j $(JOBS) --record" \
 	  latency "bash tests/latency/run.sh" \
-	  mutant_proofs "python3 tests/mutants/check.py && python3 tests/mutants/check.py --selftest" \
+	  mutant_proofs "python3 tests/mutants/check.py && python3 tests/mutants/check.py --selftest \
+	    && python3 tests/mutants/line_bound.py && python3 tests/mutants/line_bound.py --selftest" \
 	  scan_shift "bash scripts/scan_shift.sh build/tully_ptr/9_final.odb build/tully_lane/12_final.odb" \
 	  four_state "bash scripts/four_state.sh" \
 	  flat_timing "bash scripts/flat_timing.sh --label final \

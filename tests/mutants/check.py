@@ -22,7 +22,7 @@ class Unit:
     module: str
     rtl: list
     models: list = field(default_factory=list)
-    # undriven nets of the models that the two copies share
+    # outputs of the models' black boxes that the two copies share
     shared: list = field(default_factory=list)
     # registers left out of the equal-state part of the invariant
     unequal: list = field(default_factory=list)
@@ -32,7 +32,7 @@ class Unit:
     qualified: dict = field(default_factory=dict)
     search_cycles: int = 8
     seconds: int = 300
-    # an environment bound that the proof takes as given and this check does not prove
+    # an environment bound that the proof takes as given and another check proves
     premise: str = ""
 
     @property
@@ -54,17 +54,23 @@ class Part:
 class Mutant:
     number: int
     parts: list
+    # a selftest case that is not in the sign-off command's mutant list
+    name: str = ""
+
+    @property
+    def title(self):
+        return self.name or str(self.number)
 
 
 UNITS = {unit.name: unit for unit in [
     Unit(
         "calibrate", "calibrate", ["calibrate.sv", "cal_ram.sv"], models=["models.sv"],
-        shared=["u_ram.u_macro.read_word"], unequal=[r"hit_[01]_strip"], search_cycles=6, seconds=120),
+        shared=["u_ram.u_macro.u_word.word"], unequal=[r"hit_[01]_strip"], search_cycles=6, seconds=120),
     Unit("horizon", "lane_horizon", ["lane_horizon.sv"], unequal=[r"idle"], search_cycles=8, seconds=60),
     Unit(
         "lane", "tully_lane",
         ["tully_lane.sv", "lane_pointers.sv", "lane_horizon.sv", "lane_retire.sv", "queue_ram.sv", "clock_gate.sv"],
-        models=["models.sv"], shared=["u_queue_a.u_macro.read_word", "u_queue_b.u_macro.read_word"],
+        models=["models.sv"], shared=["u_queue_a.u_macro.u_word.word", "u_queue_b.u_macro.u_word.word"],
         unequal=[r"u_queue_b\.u_macro\.(B_DOUT|fresh|settled)", r"u_queue_b\.read_data",
                  r"stage6_(pair_head|retire_head|head_diff|head_time_a|head_charge)",
                  r"stage7_(diff|time_a|charge)", r"stage8_(product_sum|product_carry|low_carry|time|charge)",
@@ -77,7 +83,7 @@ UNITS = {unit.name: unit for unit in [
                  r"head_(strip|charge|position|limit)", r"strip_(below|above)", r"has_(below|above)",
                  r"window_(low|high|same)"],
         assumed={"scan_en": 0, "u_invariant.within_line": 1}, search_cycles=3, seconds=600,
-        premise="at most 32 entries in the gold hold line, assumed"),
+        premise="at most 32 entries in the gold hold line, which line_bound.py proves of the chip"),
 ]}
 
 SURVIVORS = [
@@ -119,7 +125,7 @@ SURVIVORS = [
              "      in_data[l] <= res_valid[l] ? res_data[48 * l +: 48] : '0;\n", "result data")]),
 ]
 
-# mutants that the bench catches, one for each unit's proof
+# mutants that the bench catches, one for each unit's proof, and a read bit stuck at 0
 CAUGHT = [
     Mutant(2, [Part(
         "calibrate", "calibrate.sv", 117,
@@ -149,6 +155,11 @@ CAUGHT = [
         "cluster", "cluster_unit.sv", 401,
         "      assign open_here[i] = limit_valid[2][open_slot] && (open_target[p][Bits-1:1] == (Bits-1)'(i / 2));\n",
         "      assign open_here[i] = 1'b1 && (open_target[p][Bits-1:1] == (Bits-1)'(i / 2));\n")]),
+    # only a free read word can tell this one from the gold unit
+    Mutant(0, [Part(
+        "calibrate", "calibrate.sv", 99,
+        "    record <= ram_rdata;\n",
+        "    record <= ram_rdata & ~64'd1;\n")], name="read_bit"),
 ]
 
 
@@ -249,20 +260,29 @@ def prepare(unit, folder, mutated):
     sources = [os.path.join(ROOT, "rtl", name) for name in unit.rtl]
     sources += [os.path.join(HERE, name) for name in unit.models]
     sources += [mutated, os.path.join(HERE, f"{unit.name}_invariant.sv"), shell(unit, folder)]
+    flatten(folder, unit.top, sources)
+
+
+def flatten(folder, top, sources):
     missing = [relative(source) for source in sources if not os.path.exists(source)]
     if missing:
         raise CheckError(f"missing {', '.join(missing)}")
     lines = [f"read_verilog -lib {os.path.join(HERE, 'cells.v')}",
-             f"{SLANG} --top {unit.top} {' '.join(sources)}",
-             f"hierarchy -top {unit.top}",
-             "proc", "memory -nomap", "memory_map", "flatten", "opt_clean"]
-    lines += [f"connect -set u_mutant.{name} u_gold.{name}" for name in unit.shared]
-    lines += ["opt_expr", "opt_merge", "opt_clean", f"write_json {os.path.join(folder, 'prepared.json')}"]
+             f"{SLANG} --top {top} {' '.join(sources)}",
+             f"hierarchy -top {top}",
+             "proc", "memory -nomap", "memory_map", "flatten", "opt_clean",
+             f"write_json {os.path.join(folder, 'prepared.json')}"]
     yosys(folder, "prepare", lines, 300)
 
 
 def pair(unit, folder):
     design = netlist.Pair(os.path.join(folder, "prepared.json"), unit.top)
+    kinds, outputs = design.cut_boxes()
+    for name in unit.shared:
+        if f"u_gold.{name}" not in outputs or f"u_mutant.{name}" not in outputs:
+            raise CheckError(f"no black box output {name} in both copies")
+        design.share(f"u_gold.{name}", f"u_mutant.{name}")
+    undefined = design.free_undefined()
     gates = design.ungate()
     flops = design.synchronise()
     paired, alone = design.pairs("u_gold", "u_mutant",
@@ -287,7 +307,9 @@ def pair(unit, folder):
     step.name("!init_mutant", [every[bit] for bit in gold])
     step.write(os.path.join(folder, "step.json"))
     with open(os.path.join(folder, "registers.txt"), "w") as handle:
-        handle.write(f"clock gates {gates}\nflops {flops}\nregister bits paired {len(every)}\n"
+        handle.write(f"black boxes cut {' '.join(kinds) or 'none'}\nshared outputs {len(unit.shared)}\n"
+                     f"undefined bits made free {undefined}\n"
+                     f"clock gates {gates}\nflops {flops}\nregister bits paired {len(every)}\n"
                      f"register bits in the equal-state part {len(equal)}\nunpaired gold register bits {len(alone)}\n")
 
 
@@ -329,7 +351,11 @@ def prove(unit, folder):
     lines.append(sat(unit, "-seq 2", "-set-at 1 good 1", "-prove good 1", "-prove-skip 1", "-show good"))
     # a contradiction between the invariant and the environment would prove any step
     lines.append(sat(unit, "-seq 1", "-set good 1", "-set rst_n 1", "-show good"))
-    results = outcomes(yosys(folder, "prove", lines, len(checks) * unit.seconds + 120))
+    return induction(folder, checks, lines, unit.seconds)
+
+
+def induction(folder, checks, lines, seconds):
+    results = outcomes(yosys(folder, "prove", lines, len(checks) * seconds + 120))
     if len(results) != len(checks):
         return False, f"{len(results)} of {len(checks)} SAT results in {relative(folder)}/prove.log"
     for (name, wanted), result in zip(checks, results):
@@ -392,12 +418,12 @@ def tools():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--selftest", action="store_true", help="refute mutants that the bench catches")
-    parser.add_argument("numbers", nargs="*", type=int, help="mutants to check, all by default")
+    parser.add_argument("names", nargs="*", help="mutants to check by number or selftest name, all by default")
     arguments = parser.parse_args()
 
     mutants = CAUGHT if arguments.selftest else SURVIVORS
-    if arguments.numbers:
-        mutants = [mutant for mutant in mutants if mutant.number in arguments.numbers]
+    if arguments.names:
+        mutants = [mutant for mutant in mutants if mutant.title in arguments.names]
     if not mutants:
         print("no such mutant")
         return 2
@@ -413,8 +439,8 @@ def main():
             reasons.append(problem)
         for part in mutant.parts if good else []:
             suffix = f"_{part.label.replace(' ', '_')}" if part.label and part is not mutant.parts[0] else ""
-            label = ("selftest_m" if arguments.selftest else "m") + f"{mutant.number}{suffix}"
-            outcome, reason = run(part, label, f"mutant {mutant.number}")
+            label = ("selftest_m" if arguments.selftest else "m") + f"{mutant.title}{suffix}"
+            outcome, reason = run(part, label, f"mutant {mutant.title}")
             reasons.append(f"{part.label}: {reason}" if part.label else reason)
             if outcome != wanted:
                 good = False
@@ -422,7 +448,7 @@ def main():
         if arguments.selftest:
             verdict = "REFUTED" if good else "FAILED"
             if not good:
-                reasons.insert(0, "a mutant that the bench catches was not refuted")
+                reasons.insert(0, "a mutant that changes the outputs was not refuted")
         else:
             verdict = "PROVEN" if good else "FAILED"
             premises = sorted({UNITS[part.unit].premise for part in mutant.parts if UNITS[part.unit].premise})
@@ -430,11 +456,11 @@ def main():
                 reasons.append("given " + ", ".join(premises))
         passed += good
         place = f"rtl/{mutant.parts[0].file}:{mutant.parts[0].line}"
-        print(f"mutant {mutant.number:<4} {place:<26} {verdict:<8} {'; '.join(reasons)} "
+        print(f"mutant {mutant.title:<4} {place:<26} {verdict:<8} {'; '.join(reasons)} "
               f"({time.time() - start:.0f} s)", flush=True)
 
     if arguments.selftest:
-        print(f"selftest: {passed} of {len(mutants)} caught mutants refuted, {len(mutants) - passed} not")
+        print(f"selftest: {passed} of {len(mutants)} mutants refuted, {len(mutants) - passed} not")
     else:
         print(f"mutant proofs: {passed} of {len(mutants)} proven, {len(mutants) - passed} failed")
     return 0 if passed == len(mutants) else 1

@@ -1,3 +1,16 @@
+// the check cuts these boxes, so that their words are free inputs in every cycle
+(* blackbox *)
+module free_word_64 (
+  output logic [63:0] word
+);
+endmodule
+
+(* blackbox *)
+module free_word_32 (
+  output logic [31:0] word
+);
+endmodule
+
 // the calibration macro's read word is left free, and the check shares it between the two copies
 module RM_IHPSG13_1P_64x64_c2_bm_bist (
   input  logic        A_CLK, A_MEN, A_WEN, A_REN, A_DLY, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,
@@ -7,6 +20,8 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
 );
 
   logic [63:0] read_word;
+
+  free_word_64 u_word (.word (read_word));
 
   assign A_DOUT = read_word;
 
@@ -27,6 +42,8 @@ module RM_IHPSG13_2P_256x32_c2_bm_bist (
   logic [31:0] read_word;
   logic        fresh;
   logic        settled;
+
+  free_word_32 u_word (.word (read_word));
 
   assign A_DOUT = '0;
 

@@ -71,6 +71,47 @@ class Pair:
     def active(self, bit, polarity):
         return bit if polarity else self.invert(bit)
 
+    # black boxes and undefined bits
+
+    def cut_boxes(self):
+        # every output of a black box becomes a primary input of the netlist
+        kinds = set()
+        outputs = {}
+        for name, cell in list(self.cells.items()):
+            if cell["type"].startswith("$") or cell["type"] == GATE_CELL:
+                continue
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "output":
+                    outputs[f"{name}.{port}"] = list(bits)
+                    self.module["ports"][f"{name}.{port}"] = {"direction": "input", "bits": list(bits)}
+            del self.cells[name]
+            kinds.add(cell["type"])
+        return sorted(kinds), outputs
+
+    def share(self, gold, mutant):
+        # the mutant's copy of a cut output reads the gold copy's input
+        gold_bits = self.module["ports"][gold]["bits"]
+        mutant_bits = self.module["ports"].pop(mutant)["bits"]
+        if len(gold_bits) != len(mutant_bits):
+            raise NetlistError(f"{gold} and {mutant} differ in width")
+        self.substitute(dict(zip(gold_bits, mutant_bits)))
+
+    def free_undefined(self):
+        # Yosys's SAT pass reads a constant x as 0, so each undefined bit becomes an input of its own
+        undefined = 0
+        for name, cell in self.cells.items():
+            for port, bits in cell["connections"].items():
+                if cell["port_directions"].get(port) == "input" and "x" in bits:
+                    free = self.new_bits(bits.count("x"))
+                    self.module["ports"][f"{name}.{port}.undefined"] = {"direction": "input", "bits": free}
+                    free = iter(free)
+                    cell["connections"][port] = [next(free) if bit == "x" else bit for bit in bits]
+                    undefined += bits.count("x")
+        for name, port in self.module["ports"].items():
+            if port["direction"] == "output" and "x" in port["bits"]:
+                raise NetlistError(f"output {name} has a constant x")
+        return undefined
+
     # clock gates
 
     def ungate(self):

@@ -16,7 +16,7 @@ Known weaknesses, besides the open sign-off items:
 
 - `make signoff` has not yet run whole from a clean checkout. Run clean_1 started it in a fresh clone with an empty build folder and an empty HOME, and the session ended during the chip's post-route stages, after the hold stage, in the trim stage (`runs/make_signoff_clean.rst`). By then the lane had passed its whole sign-off with the figures of lane_full_7, and every chip database that the run had finished was bit for bit the one that ptr_full_c signed off. Running `make signoff` again in that folder takes it on from the last finished stage. The chain takes about seven and a half hours from a clean checkout: the lane 13 minutes, the chip to detailed routing 2 h 43 min (detailed routing 136 minutes at twelve threads), the post-route stages about three hours and ten minutes (ECO func round 75 minutes, up to the hold stage 2 h 40 min), the GDS 13 minutes and the chip's sign-off run 53 minutes, with the lane's sign-off (119 minutes at three jobs) beside the chip's build. The final database of chip_cross_t was reached with the ECO's shift round resumed by hand and the crossing-hold stage adopted from a scratch folder, and run clean_1 repeats both from the committed recipe.
 - Setup closes by little: +0.041 ns at sign-off and -0.199 ns on the flow's own extraction. The worst paths are the cluster unit's ghost-event registers (`q_above` to `ev_ghost`) and calibration unit A's `hit_0_charge` registers, whose take signal goes from receive FIFO A to the hit scheduler and back, about 1.1 mm each way; both are carried by the rules stage's useful skew. The cluster unit's cells spread along 1.9 mm of the west logic column, and a floorplan that keeps the unit and receive FIFO A nearer the scheduler is the larger fix, not tried.
-- Four mutants of the chip's mutant run survive (25, 94, 99 and 105 of run function_ptr_m1). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change (`make mutant-proofs`, also in CI), and its self-test refutes four mutants that the bench catches. The proofs of 25 and of the second part of 105 take as given that the cluster unit's hold line never holds more than 32 entries, which the scheduler's line credit is meant to keep and which no proof here shows; the proof of 105 also models the queue macros by a shared free read word (`tests/mutants/README.rst`).
+- Four mutants of the chip's mutant run survive (25, 94, 99 and 105 of run function_ptr_m1). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change (`make mutant-proofs`, also in CI), and its self-test refutes five mutants that change the outputs. The proofs of 25 and of the second part of 105 take as given that the cluster unit's hold line never holds more than 32 entries, and `tests/mutants/line_bound.py` proves that bound of the chip from reset, with the lanes' result timing proven of the lane itself (run proofs_free, `runs/mutant_proofs.rst`). Each macro is modelled by a read word that is free in every cycle and shared by the two copies (`tests/mutants/README.rst`). The earlier run of these proofs read every macro word as 0, which run proofs_free corrects.
 - The rules stage still judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift; the skew's delay cells in front of clock pins are judged by sign-off only as ordinary cells.
 - The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column, which the detour stage only mends on failing setup paths.
 - The chip SDC sets no fanout limit, which the ECO sets for itself; a trial that set it and barred the smallest buffers from placement on was worse at global route (run chip_fan_t, -1.246 ns against -0.806 ns).
@@ -65,6 +65,7 @@ The `signoff` command judges every level. These scripts check what it does not, 
 | `scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
 | `flow/chip/finish_gds.sh` | seal ring and fill, then the kit's density deck |
 | `tests/mutants/check.py` | each surviving mutant of the chip's mutant run proved by induction to change no output of its unit |
+| `tests/mutants/line_bound.py` | the cluster unit's hold line bound of 32 entries, proved of the chip from reset by induction |
 | `scripts/antenna_strict.sh` | the chip's GDS under a stricter copy of the kit's antenna deck, made at run time, in which a diode counts only from the layer that joins it; a ratio up to 220 against a limit of 200 may stand |
 
 ## Layout of the repository
@@ -94,5 +95,5 @@ The project needs the tools installed on the IHP SG13G2 design machine: `signoff
 | `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, the lane's beside the chip's build, then the own checks on the final layouts; the chip's stages from synthesis to detailed routing take 2 h 43 min and its post-route stages about three hours more (chip_route_t, chip_ecof_t, chip_final_t, chip_cross_t), so a run from a clean checkout takes about seven and a half hours (run clean_1) |
 | `bash tb/run.sh` | the twelve bench runs outside `signoff` |
 | `make latency` | the per-lane latency bench |
-| `make mutant-proofs` | the proofs of the chip's surviving mutants and their self-test (`tests/mutants/README.rst`) |
+| `make mutant-proofs` | the proofs of the chip's surviving mutants and of the hold line bound, with their self-tests (`tests/mutants/README.rst`) |
 | `bash scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
