@@ -60,6 +60,9 @@ ci:
 LANE_SIGNOFF_JOBS ?= 3
 SIGNOFF_LANE := build/signoff/lane
 SIGNOFF_PTR := build/signoff/ptr
+FLAT_INPUTS := --chip-netlist $(SIGNOFF_PTR)/layout/final.v --chip-spef $(SIGNOFF_PTR)/parasitics/CORNER.spef \
+  --lane-netlist $(SIGNOFF_LANE)/layout/final.v --lane-spef $(SIGNOFF_LANE)/parasitics/CORNER.spef \
+  --stdcell-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 signoff:
 	bash scripts/steps.sh \
 	  lane_gds "$(MAKE) lane-gds lane-views lane-picture" \
@@ -73,16 +76,13 @@ signoff:
 	    && python3 tests/mutants/line_bound.py && python3 tests/mutants/line_bound.py --selftest" \
 	  scan_shift "bash scripts/scan_shift.sh build/tully_ptr/9_final.odb build/tully_lane/12_final.odb" \
 	  four_state "bash scripts/four_state.sh" \
-	  flat_timing "bash scripts/flat_timing.sh --label final \
-	    --chip-netlist $(SIGNOFF_PTR)/layout/final.v --chip-spef $(SIGNOFF_PTR)/parasitics/CORNER.spef \
-	    --lane-netlist $(SIGNOFF_LANE)/layout/final.v --lane-spef $(SIGNOFF_LANE)/parasitics/CORNER.spef \
-	    --stdcell-dir $(FLOW_HOME)/platforms/ihp-sg13g2/lib" \
+	  flat_timing "bash scripts/flat_timing.sh --label final $(FLAT_INPUTS)" \
 	  ir_combined "python3 scripts/ir_combined.py $(SIGNOFF_LANE) $(SIGNOFF_PTR)" \
 	  pad_currents "python3 scripts/pad_currents.py --chip-run $(SIGNOFF_PTR)" \
 	  outline "python3 scripts/outline.py --db build/tully_lane/12_final.odb build/tully_ptr/2_floorplan.odb \
 	    --check build/tully_ptr/9_final.odb" \
 	  script_selftests "bash tests/cases/power/run.sh && bash scripts/scan_shift.sh --selftest \
-	    && bash scripts/four_state.sh --selftest && bash scripts/flat_timing.sh --selftest \
+	    && bash scripts/four_state.sh --selftest && bash scripts/flat_timing.sh --selftest $(FLAT_INPUTS) \
 	    && bash scripts/antenna_strict.sh --selftest"
 
 clean:

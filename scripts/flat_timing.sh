@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 chip_netlist=""
 chip_spef=""
 chip_db=""
-lane_netlist=build/signoff/lane_full/layout/final.v
-lane_spef=build/signoff/lane_full/parasitics/CORNER.spef
+lane_netlist=build/signoff/lane/layout/final.v
+lane_spef=build/signoff/lane/parasitics/CORNER.spef
 label=""
 stdcell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 sessions="func_slow func_fast shift_slow shift_fast"
