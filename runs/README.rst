@@ -758,7 +758,17 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - make_signoff_clean.rst
    * - clean_1
      - both
-     - ``make signoff`` from a clean checkout of a24035c, stopped by the session's end in the trim stage, after the hold stage (9_hold.odb); lane SIGNOFF PASS with lane_full_7's figures, and every chip database bit for bit that of chip_cross_t
+     - ``make signoff`` from a clean checkout of a24035c, stopped in the trim stage and run again in the same folder at 34008b5 (5de82d9 from the mutant proofs on): every chip database bit for bit that of chip_cross_t, GDS identical; lane SIGNOFF PASS twice; chip SIGNOFF OPEN on routing:top_layer alone; 13 of 14 steps passed, script_selftests failed (flat timing's self-test looked for build/signoff/lane_full)
+     - +0.041
+     - 0
+     - 0.063
+     - 0
+     - 0 markers
+     - 725,176
+     - make_signoff_clean.rst
+   * - clean_1b
+     - both
+     - the script_selftests step of clean_1 alone, with flat timing's self-test given the sign-off outputs of make signoff (commit 99caf64): pass, 362 s
      - not run
      - not run
      - not run

@@ -1,9 +1,9 @@
 make signoff from a clean checkout, run clean_1
 ===============================================
 
-``make signoff`` was started at 12:54 UTC on 2026-12-25 in a fresh clone of commit a24035c, with an empty build folder and an empty HOME, and no other argument. The lane's sign-off ran in the background beside the chip's build at three jobs, the chip's long stages at twelve threads. The session ended while the chip's post-route stages were running, so the run did not reach the chip's GDS, its sign-off run or the own checks. Running ``make signoff`` again in the same folder takes it on from the last finished stage, since every stage is kept when the content of its inputs is unchanged.
+``make signoff`` was started at 12:54 UTC on 2026-12-25 in a fresh clone of commit a24035c, with an empty build folder and an empty HOME, and no other argument. The lane's sign-off ran in the background beside the chip's build at three jobs, the chip's long stages at twelve threads. The first invocation was stopped in the chip's trim stage. ``make signoff`` was then run again in the same folder at 19:54, after a pull to commit 34008b5, which changed the bench and the own checks but neither ``flow/`` nor ``rtl/``. Every finished stage was kept, since each is redone only when the content of its inputs changes, and the half-written trim stage was redone. The lane's sign-off ran again, since the command always runs. Before the mutant proofs the folder was pulled to commit 5de82d9, so that step ran the corrected proofs (``runs/mutant_proofs.rst``).
 
-Every database that the run finished is bit for bit the database of the build that ptr_full_c signed off (``cmp`` of the files), so the stages repeat exactly at their pinned thread counts.
+Every database of the chip is bit for bit the database that ptr_full_c signed off (``cmp`` of the files, from ``1_synth.v`` to ``9_final.odb`` and ``9_final.def``). The GDS differs only in its time stamps: klayout's layout comparison finds the two layouts identical, and the layout picture is byte for byte the committed one. The stages thus repeat exactly at their pinned thread counts.
 
 ===================  =============================================  ===========  ==========================================
 Step or stage        Command or script                              Time         Result
@@ -28,12 +28,56 @@ detours              ``extract.tcl``, ``detours.tcl``               465 s       
 mend                 ``extract.tcl``, ``mend.tcl``,                 1,627 s      ``9_mended.odb`` equal
                      ``mend_route.tcl``
 hold                 ``extract.tcl``, ``mend_hold.tcl``             988 s        ``9_hold.odb`` equal
-trim to GDS          ``trim.tcl`` to ``crossing_hold.tcl``, GDS     not reached  the session ended in the trim stage
-signoff_ptr          ``signoff run signoff/tully_ptr.toml``         not reached
-own checks           latency to self-tests                          not reached
+trim                 ``extract.tcl``, ``trim.tcl``                  30 min       ``9_trim.odb`` equal, redone
+rules                ``rules.tcl``                                  7 min        ``9_rules.odb`` equal
+crossing hold        ``crossing_hold.tcl``                          9 min        ``9_final.odb`` and ``9_final.def`` equal
+GDS and picture      ``finish_gds.sh``, ``layout_picture.py``       15 min       ``8_final.gds`` identical in klayout's
+                                                                                 comparison, picture equal
+signoff_lane, again  ``signoff run signoff/tully_lane.toml -j 3``   7,007 s      SIGNOFF PASS, 28 pass, figures equal
+signoff_ptr          ``signoff run signoff/tully_ptr.toml -j 8``    4,073 s      SIGNOFF OPEN, 29 pass, only ``routing``
+                     ``--record``                                                open (top_layer, listed in
+                                                                                 ``signoff/pending``); figures equal
+antenna_strict       ``scripts/antenna_strict.sh``, niced,          8,308 s      ANTENNA PASS, 0 markers
+                     beside the sign-off runs
+latency              ``tests/latency/run.sh``                       12 s         pass, 10 cycles in every lane
+mutant_proofs        ``tests/mutants/check.py`` and its selftest    638 s        4 of 4 PROVEN, 5 of 5 refuted
+scan_shift           ``scripts/scan_shift.sh``                      50 s         SCAN PASS, chains of 5,057 and 5,056
+four_state           ``scripts/four_state.sh``                      5 s          FOUR-STATE PASS, 206 ports, 0 unknown
+flat_timing          ``scripts/flat_timing.sh``                     38 s         FLAT PASS, setup +0.041 ns, hold +0.037 ns
+ir_combined          ``scripts/ir_combined.py``                     1 s          IR PASS, VDD 8.790 mV
+pad_currents         ``scripts/pad_currents.py``                    0 s          PADS PASS
+outline              ``scripts/outline.py``                         3 s          OUTLINE PASS
+script_selftests     power cases, scan, four-state, flat timing     190 s        FAIL, flat timing's self-test (see below);
+                     and antenna self-tests                                      passed when run again with the fix
+                                                                                 (362 s)
 ===================  =============================================  ===========  ==========================================
 
-The chip's stages from synthesis to detailed routing took 2 h 43 min, against about three hours before, and the lane's sign-off no longer adds its time to the chain. The post-route stages up to the hold stage took 2 h 40 min; the trim, rules and crossing-hold stages (about 50 minutes before), the GDS (13 minutes), the chip's sign-off (53 minutes) and the own checks remain, so the whole chain is about seven and a half hours from a clean checkout. The detailed route's last passes run on a few workers: the violations left after the fifth pass lay in two windows of the west logic column (x 500 to 600 um and 900 to 1,000 um, y 1,500 to 1,700 um), at 46% cell density, and its second run after the antenna diodes started from 7,793 violations and took 51 minutes. Neither was changed in this run.
+The run ended with the count line ``13 passed, 1 failed`` and ``failed: script_selftests``. The chip's sign-off ended as ptr_full_c did::
+
+    OPEN  routing      5 of 6 items passed, 1338 s
+            fail top_layer: 43 nets above Metal5: clk on TopMetal2 at 1272.000 3304.000 um, ...
+    SIGNOFF OPEN tully_ptr (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.041369 ns, hold +0.063002 ns, 78.288 mW, 35,072 synthesized cells and 22,850 timed endpoints among its recorded figures, each equal to the figure in ``signoff.csv``.
+
+Flat timing's self-test failed three of its cases and its good case::
+
+    - input: lane netlist build/signoff/lane_full/layout/final.v is missing
+    == good: FAIL, the good inputs miss more than slack
+    == renamed_chip_spef_for_lane: FAIL, no 'annotation' miss, see build/flat/selftest/renamed_chip_spef_for_lane/summary.rst
+
+The self-test was run without inputs, and the script's default lane inputs named ``build/signoff/lane_full``, the folder of the sign-off runs made by hand before. ``make signoff`` writes ``build/signoff/lane``, so in a clean checkout the good case missed its inputs and the bad cases failed for the wrong reason. The step now passes the flat timing step's own inputs (``FLAT_INPUTS`` in the Makefile), and the script's default lane inputs are those of ``make signoff``. The step alone, run again in the same folder with that fix (run clean_1b), passed all 17 antenna cases, the scan and four-state cases and the eight flat timing cases, among them::
+
+    == good: pass, FLAT PASS on slack alone
+    == renamed_chip_spef_for_lane: pass, - annotation: func_slow, 1089468 warnings in reading SPEF, ...
+    == script_selftests: pass in 362 s
+
+The hold line bound proofs (``tests/mutants/line_bound.py``) joined ``make signoff`` after this run had started, so they were not among its steps. They passed in run proofs_free and in the CI run of commit 5de82d9.
+
+Times
+-----
+
+The chip's stages from synthesis to detailed routing took 2 h 43 min, and the post-route stages to the final database about 3 h 26 min, the GDS 15 minutes and the chip's sign-off 68 minutes, beside a CI run and the strict antenna deck. The lane's sign-off (117 minutes at three jobs) runs beside the chip's build, so the whole chain takes about seven and a half hours from a clean checkout. The detailed route's last passes run on a few workers: the violations left after the fifth pass lay in two windows of the west logic column (x 500 to 600 um and 900 to 1,000 um, y 1,500 to 1,700 um), at 46% cell density, and its second run after the antenna diodes started from 7,793 violations and took 51 minutes. Neither was changed in this run. The strict antenna deck took 8,308 s under ``nice`` beside both sign-off runs, against 1,744 s alone.
 
 Strict antenna deck, run antenna_strict_c
 -----------------------------------------

@@ -6,7 +6,7 @@ tully-ptr is a dual-end MCP strip position-time reconstructor. It takes the hit 
 
 The routed lane is in `runs/tully_lane.png`.
 
-The design is **not signed off**. The lane `tully_lane` is signed off: its whole run gives SIGNOFF PASS (runs lane_full_5, lane_full_6 and lane_full_7, the last two each rebuilt from an empty build folder, all with the same figures; `runs/signoff.csv`). The chip's whole sign-off run ptr_full_c, on the final database of run chip_cross_t, ends SIGNOFF OPEN: 29 checks pass (slack, electrical, clocks, drc, LVS, antenna, IR, power, gatesim, bench, coverage, mutants and levels among them), 4 are N/A, and one is open, the routing limit that holds the bond pads' TopMetal2 pins to Metal5, which misstates the requirements and stays on the open list (`signoff/pending`). Its timing closes at every corner in both modes: setup +0.041 ns at the slow corner and hold +0.063 ns at the fast one, with no pin over its slew or capacitance limit and every clock pin within 150 ps of slew. Flat timing of both levels' final netlists agrees (FLAT PASS, run final_c).
+The design is **not signed off**. The lane `tully_lane` is signed off: its whole run gives SIGNOFF PASS (runs lane_full_5, lane_full_6 and lane_full_7, the last two each rebuilt from an empty build folder, all with the same figures; `runs/signoff.csv`). The chip's whole sign-off run ptr_full_c, on the final database of run chip_cross_t, ends SIGNOFF OPEN: 29 checks pass (slack, electrical, clocks, drc, LVS, antenna, IR, power, gatesim, bench, coverage, mutants and levels among them), 4 are N/A, and one is open, the routing limit that holds the bond pads' TopMetal2 pins to Metal5, which misstates the requirements and stays on the open list (`signoff/pending`). Its timing closes at every corner in both modes: setup +0.041 ns at the slow corner and hold +0.063 ns at the fast one, with no pin over its slew or capacitance limit and every clock pin within 150 ps of slew. Flat timing of both levels' final netlists agrees (FLAT PASS, run final_c). Run clean_1, `make signoff` from a clean checkout, rebuilt both levels to the same databases and gave the same sign-off results at both levels, and every own check passed; one step of self-tests failed on a wrong default path and passed when run again after the fix (`runs/make_signoff_clean.rst`).
 
 The chip reached this from the routed database through the post-route stages of `make chip-final`: the ECO's func and shift rounds, the open-net route, the detour, mend, hold, trim and rules stages, and a crossing-hold stage added in this pass (`flow/chip/crossing_hold.tcl`). The rules stage clocks 13 registers later by 15 delay cells, judged in func alone, which left three paths from the receive FIFO's entries 0.22 ns short of hold in shift, where the link clocks come from the core clock (run ptr_full_t); the new stage mends such paths on branches where func setup has room (`runs/chip_rework.rst`).
 
@@ -14,7 +14,7 @@ Since ptr_full_1 (frozen RTL), the cluster unit's RTL has four changes, three wi
 
 Known weaknesses, besides the open sign-off items:
 
-- `make signoff` has not yet run whole from a clean checkout. Run clean_1 started it in a fresh clone with an empty build folder and an empty HOME, and the session ended during the chip's post-route stages, after the hold stage, in the trim stage (`runs/make_signoff_clean.rst`). By then the lane had passed its whole sign-off with the figures of lane_full_7, and every chip database that the run had finished was bit for bit the one that ptr_full_c signed off. Running `make signoff` again in that folder takes it on from the last finished stage. The chain takes about seven and a half hours from a clean checkout: the lane 13 minutes, the chip to detailed routing 2 h 43 min (detailed routing 136 minutes at twelve threads), the post-route stages about three hours and ten minutes (ECO func round 75 minutes, up to the hold stage 2 h 40 min), the GDS 13 minutes and the chip's sign-off run 53 minutes, with the lane's sign-off (119 minutes at three jobs) beside the chip's build. The final database of chip_cross_t was reached with the ECO's shift round resumed by hand and the crossing-hold stage adopted from a scratch folder, and run clean_1 repeats both from the committed recipe.
+- `make signoff` ran from a clean checkout only in two parts (run clean_1, `runs/make_signoff_clean.rst`). The first invocation was stopped in the chip's trim stage, and the second in the same folder kept every finished stage by its inputs' content and ran the rest. Every chip database is bit for bit the one that ptr_full_c signed off. Its own-check self-test step failed on a default path in `scripts/flat_timing.sh`, and only that step was run again after the fix (run clean_1b). The hold line bound proofs joined the steps after the run had started. The chain takes about seven and a half hours: the lane 13 minutes, the chip to detailed routing 2 h 43 min (detailed routing 136 minutes at twelve threads), the post-route stages about 3 h 26 min, the GDS 15 minutes and the chip's sign-off 53 to 68 minutes, with the lane's sign-off (117 minutes at three jobs) beside the chip's build.
 - Setup closes by little: +0.041 ns at sign-off and -0.199 ns on the flow's own extraction. The worst paths are the cluster unit's ghost-event registers (`q_above` to `ev_ghost`) and calibration unit A's `hit_0_charge` registers, whose take signal goes from receive FIFO A to the hit scheduler and back, about 1.1 mm each way; both are carried by the rules stage's useful skew. The cluster unit's cells spread along 1.9 mm of the west logic column, and a floorplan that keeps the unit and receive FIFO A nearer the scheduler is the larger fix, not tried.
 - Four mutants of the chip's mutant run survive (25, 94, 99 and 105 of run function_ptr_m1). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change (`make mutant-proofs`, also in CI), and its self-test refutes five mutants that change the outputs. The proofs of 25 and of the second part of 105 take as given that the cluster unit's hold line never holds more than 32 entries, and `tests/mutants/line_bound.py` proves that bound of the chip from reset, with the lanes' result timing proven of the lane itself (run proofs_free, `runs/mutant_proofs.rst`). Each macro is modelled by a read word that is free in every cycle and shared by the two copies (`tests/mutants/README.rst`). The earlier run of these proofs read every macro word as 0, which run proofs_free corrects.
 - The rules stage still judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift; the skew's delay cells in front of clock pins are judged by sign-off only as ordinary cells.
@@ -45,7 +45,8 @@ The RTL is frozen from this commit. A later change to `rtl/` needs a reason from
 | Combined IR drop, both levels | at most 3% per rail | VDD 0.292%, VSS 0.202% at the lanes' worst points (lane plus chip at that lane); chip worst 8.79 mV on VDD and 3.64 mV on VSS; IR PASS | `scripts/ir_combined.py` on lane_full_7 and ptr_full_c |
 | Supply pad currents | within each pad's DC limit | core 37.4 mW: 7.8 mA per VDD or VSS pad of 747; I/O 40.9 mW: 2.5 mA per pad of 2,730; PADS PASS (limits from the LEFs, see `runs/chip_route.rst`) | `scripts/pad_currents.py` on ptr_full_c |
 | Flat timing, both levels | setup and hold met | setup +0.041 ns, equal to sign-off; hold +0.037 ns (fast); every path into and out of the lanes has slack; FLAT PASS | `scripts/flat_timing.sh`, run final_c (`runs/flat_timing_final_c.rst`) |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks); chip SIGNOFF OPEN, 29 checks pass and the routing limit is open as the only item (`signoff/pending`) | lane_full_5, lane_full_6, lane_full_7, ptr_full_c |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks); chip SIGNOFF OPEN, 29 checks pass and the routing limit is open as the only item (`signoff/pending`) | lane_full_5, lane_full_6, lane_full_7, ptr_full_c, clean_1 |
+| `make signoff` from a clean checkout | every level to GDS, the sign-off command and the own checks | every chip database bit for bit that of ptr_full_c, the GDS identical in klayout's comparison; lane SIGNOFF PASS (twice), chip SIGNOFF OPEN with the figures above; 13 of 14 steps passed, and script_selftests failed on a wrong default path in flat timing's self-test, then passed alone after the fix; about 7.5 h, resumed once | clean_1, clean_1b (`runs/make_signoff_clean.rst`) |
 
 Runs are listed in `runs/README.rst`, with a record of each.
 
