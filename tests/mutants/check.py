@@ -77,7 +77,7 @@ UNITS = {unit.name: unit for unit in [
                  r"res_data"],
         assumed={"scan_en": 0}, qualified={"res_data": "res_valid"}, search_cycles=14, seconds=300),
     Unit(
-        "cluster", "cluster_unit", ["cluster_unit.sv", "clock_gate.sv"],
+        "cluster", "cluster_unit", ["cluster_unit.sv", "clock_gate.sv"], models=["hold_line_shape.sv"],
         unequal=[r"tick_count", r"g_entry\[\d+\]\.opened", r"in_(data|ghost).*",
                  r"limit_(rest|quot|ghost|clamp|value).*", r"(head|after)_time",
                  r"head_(strip|charge|position|limit)", r"strip_(below|above)", r"has_(below|above)",

@@ -11,30 +11,17 @@ module cluster_invariant (
   assign within_line = u_gold.count <= 6'(Size);
 
   // gold hold line from the oldest entry
-  logic [4:0]      oldest_index;
-  logic [Size-1:0] line_mask;
-  logic            one_oldest;
-  logic            line_kept;
+  logic line_kept;
 
-  always_comb begin
-    oldest_index = '0;
-    for (int i = 0; i < Size; i++) begin
-      if (u_gold.oldest[i]) begin
-        oldest_index = 5'(i);
-      end
-    end
-    for (int i = 0; i < Size; i++) begin
-      line_mask[i] = {1'b0, 5'(i) - oldest_index} < u_gold.count;
-    end
-  end
-
-  assign one_oldest = u_gold.oldest != '0 && (u_gold.oldest & (u_gold.oldest - 1'b1)) == '0;
-
-  assign line_kept = one_oldest && u_gold.entry_valid == line_mask
-                  && u_gold.open_point == oldest_index + u_gold.count[4:0]
-                  && (!u_gold.expire || u_gold.count != '0)
-                  && u_gold.limit_valid[0] != 2'b10 && u_gold.limit_valid[1] != 2'b10
-                  && u_gold.limit_valid[2] != 2'b10;
+  hold_line_shape u_shape (
+    .oldest      (u_gold.oldest),
+    .count       (u_gold.count),
+    .entry_valid (u_gold.entry_valid),
+    .open_point  (u_gold.open_point),
+    .expire      (u_gold.expire),
+    .limit_valid (u_gold.limit_valid),
+    .kept        (line_kept)
+  );
 
   // gold clock enable of the last two cycles
   logic gold_active;

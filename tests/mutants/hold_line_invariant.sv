@@ -59,31 +59,17 @@ module hold_line_invariant (
                         || line_total <= 7'(Size - Unseen) + 7'(u_chip.u_scheduler.take_history[0]));
 
   // hold line from the oldest entry, as in the mutant proofs
-  logic [4:0]      oldest_index;
-  logic [Size-1:0] line_mask;
-  logic            one_oldest;
-  logic            line_kept;
+  logic line_kept;
 
-  always_comb begin
-    oldest_index = '0;
-    for (int i = 0; i < Size; i++) begin
-      if (u_chip.u_cluster.oldest[i]) begin
-        oldest_index = 5'(i);
-      end
-    end
-    for (int i = 0; i < Size; i++) begin
-      line_mask[i] = {1'b0, 5'(i) - oldest_index} < u_chip.u_cluster.count;
-    end
-  end
-
-  assign one_oldest = u_chip.u_cluster.oldest != '0
-                   && (u_chip.u_cluster.oldest & (u_chip.u_cluster.oldest - 1'b1)) == '0;
-
-  assign line_kept = one_oldest && u_chip.u_cluster.entry_valid == line_mask
-                  && u_chip.u_cluster.open_point == oldest_index + u_chip.u_cluster.count[4:0]
-                  && (!u_chip.u_cluster.expire || u_chip.u_cluster.count != '0)
-                  && u_chip.u_cluster.limit_valid[0] != 2'b10 && u_chip.u_cluster.limit_valid[1] != 2'b10
-                  && u_chip.u_cluster.limit_valid[2] != 2'b10;
+  hold_line_shape u_shape (
+    .oldest      (u_chip.u_cluster.oldest),
+    .count       (u_chip.u_cluster.count),
+    .entry_valid (u_chip.u_cluster.entry_valid),
+    .open_point  (u_chip.u_cluster.open_point),
+    .expire      (u_chip.u_cluster.expire),
+    .limit_valid (u_chip.u_cluster.limit_valid),
+    .kept        (line_kept)
+  );
 
   assign held = within_line && history_kept && ahead_kept && credit_kept && line_kept;
 

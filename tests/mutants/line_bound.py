@@ -63,7 +63,7 @@ PROOFS = {proof.name: proof for proof in [
     Proof(
         "hold_line", "tully_ptr", "u_chip",
         ["tully_ptr.sv", "hit_scheduler.sv", "calibrate.sv", "cal_ram.sv", "cluster_unit.sv", "clock_gate.sv"],
-        ["lane_history.sv", "line_models.sv"],
+        ["lane_history.sv", "line_models.sv", "hold_line_shape.sv"],
         boxed=CHIP_BOXED + [("models", "RM_IHPSG13_1P_64x64_c2_bm_bist")],
         reset="u_chip.core_rst_n", assumed={"scan_en": 0, "test_mode": 0}, claim="u_invariant.within_line",
         search_cycles=48, seconds=1200, given="a lane result only seven cycles after a hit on its input",
