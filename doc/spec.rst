@@ -279,6 +279,8 @@ The clock gate of a lane is enabled by a hit arriving on either bus for the lane
 
 The hold line's tick pauses while the scheduler is blocked for room in the output queue or the output queue accepts no word, so a stall of the output link cannot split an event and let a ghost pass the veto.
 
+The hold line has 32 entries, and a result enters it 15 cycles after its hit was taken. The scheduler's line credit lets hits be taken while the entries held, the hits taken in the 14 cycles before and a margin of 4 come to at most 32. The credit is registered, so it misses the takes of its own cycle and of the next, at most two hits each, and the margin of 4 covers them. The hold line therefore never holds more than 32 entries, and its count never wraps while entries are held.
+
 Lane ports
 ----------
 
