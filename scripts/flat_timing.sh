@@ -8,7 +8,7 @@ chip_db=""
 lane_netlist=build/signoff/lane/layout/final.v
 lane_spef=build/signoff/lane/parasitics/CORNER.spef
 label=""
-stdcell_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+stdcell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/ihp-sg13g2/lib
 sessions="func_slow func_fast shift_slow shift_fast"
 selftest=0
 

@@ -20,8 +20,9 @@ export ADDITIONAL_LEFS = $(foreach sram,$(CHIP_SRAMS),$(KIT_REF)/sg13g2_sram/lef
 export ADDITIONAL_LIBS = $(foreach sram,$(CHIP_SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib) \
                          $(KIT_REF)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
-# synthesis maps against the slow corner
-export LIB_FILES = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+# synthesis maps against the slow corner, with the platform's copy of the standard cells' Liberty, the
+# one that sign-off times with
+export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
 
 # synthesis
 # pads stay out of mapping, or ABC takes input pads for buffers

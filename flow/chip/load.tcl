@@ -22,14 +22,14 @@ proc read_views {} {
 }
 
 proc read_corners {} {
-  global kit sram_masters
+  global platform kit sram_masters
   define_corners slow fast
   set views {
     slow {stdcell slow_1p08V_125C io slow_1p08V_3p0V_125C sram slow_1p08V_125C lane CHIP_LANE_LIB_SLOW}
     fast {stdcell fast_1p32V_m40C io fast_1p32V_3p6V_m40C sram fast_1p32V_m55C lane CHIP_LANE_LIB_FAST}
   }
   dict for {corner view} $views {
-    read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $view stdcell].lib
+    read_liberty -corner $corner $platform/lib/sg13g2_stdcell_[dict get $view stdcell].lib
     read_liberty -corner $corner $kit/sg13g2_io/lib/sg13g2_io_[dict get $view io].lib
     foreach master $sram_masters {
       read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[dict get $view sram].lib

@@ -46,7 +46,7 @@ mend_summary "on $stage, extracted"
 
 # output pins' capacitance limits from the slow corner's Liberty, the library default where a pin has none
 set cap_limit {}
-set stream [open $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set stream [open $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set default_cap_pf 0.3
 set cell ""
 while {[gets $stream line] >= 0} {
