@@ -31,7 +31,7 @@ chip-gds: $(CHIP_BUILD)/8_final.gds
 
 # stage inputs
 CHIP_INPUTS_synth := $(CHIP_RTL) $(CHIP_FLOW)/config.mk $(CHIP_FLOW)/tully_ptr.sdc
-CHIP_INPUTS_floorplan := $(CHIP_FLOW)/floorplan.tcl $(CHIP_FLOW)/pads.tcl \
+CHIP_INPUTS_floorplan := $(CHIP_FLOW)/floorplan.tcl $(CHIP_FLOW)/pads.tcl $(CHIP_FLOW)/port_pins.tcl \
 	$(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_LANE_DB) $(CHIP_BUILD)/1_synth.v
 CHIP_INPUTS_macros := $(CHIP_FLOW)/macros.tcl $(CHIP_FLOW)/bands.tcl $(CHIP_COMMON) $(CHIP_BUILD)/2_floorplan.odb
 CHIP_INPUTS_pdn := $(CHIP_FLOW)/pdn.tcl $(CHIP_COMMON) $(CHIP_BUILD)/3_macros.odb

@@ -106,6 +106,8 @@ set pad_names [lmap entry [concat {*}[dict values $pads]] {[lindex $entry 1] get
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad}]] [get_cells $pad_names]
 remove_io_rows
 global_connect
+source $flow_dir/port_pins.tcl
+signal_ports_on_metal5
 
 # bonding list, pins counted anticlockwise from the north end of the west edge
 set bond_of {}
