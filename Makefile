@@ -34,16 +34,19 @@ mutant-proofs:
 
 test: ci
 
+# each function run builds its bench three times, and only from nine jobs on does the sign-off command
+# run the three builds at once
+CI_FUNCTION_JOBS ?= 9
 ci:
 	bash scripts/steps.sh \
+	  'function_ptr&' "signoff run signoff/tully_ptr.toml --only lock,design,bench,coverage,mutants --out build/ci/function_ptr -j $(CI_FUNCTION_JOBS)" \
+	  'function_lane&' "signoff run signoff/tully_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/function_lane -j $(CI_FUNCTION_JOBS)" \
+	  'mutant_proofs&' "python3 tests/mutants/check.py && python3 tests/mutants/check.py --selftest \
+	    && python3 tests/mutants/line_bound.py && python3 tests/mutants/line_bound.py --selftest" \
 	  unit_lane "bash tests/lane/run.sh" \
 	  unit_link "bash tests/link/run.sh" \
 	  unit_core "bash tests/core/run.sh" \
 	  latency "bash tests/latency/run.sh" \
-	  'mutant_proofs&' "python3 tests/mutants/check.py && python3 tests/mutants/check.py --selftest \
-	    && python3 tests/mutants/line_bound.py && python3 tests/mutants/line_bound.py --selftest" \
-	  function_lane "signoff run signoff/tully_lane.toml --only lock,design,bench,coverage,mutants --out build/ci/function_lane -j $(JOBS)" \
-	  function_ptr "signoff run signoff/tully_ptr.toml --only lock,design,bench,coverage,mutants --out build/ci/function_ptr -j $(JOBS)" \
 	  lane_place "$(MAKE) lane-place" \
 	  early_lane "signoff run signoff/tully_lane.toml --early build/tully_lane/8_detail_place.odb --out build/ci/early_lane" \
 	  chip_synth "$(MAKE) chip-synth" \
@@ -51,7 +54,8 @@ ci:
 	  floorplan_check "bash scripts/check_floorplan.sh" \
 	  four_state "bash scripts/four_state.sh && bash scripts/four_state.sh --selftest" \
 	  script_cases "bash tests/cases/power/run.sh && bash tests/cases/gds/run.sh && bash scripts/equiv_rtl.sh --selftest \
-	    && bash scripts/antenna_strict.sh --selftest"
+	    && bash scripts/antenna_strict.sh --selftest" \
+	  wait "function_ptr function_lane mutant_proofs"
 
 # both levels from a clean checkout to GDS, the sign-off command at each, then the project's own checks
 # on the final layouts; every step runs, and the count line says what passed

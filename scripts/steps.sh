@@ -1,6 +1,6 @@
 #!/bin/bash
 # usage: steps.sh NAME 'COMMAND' [NAME 'COMMAND' ...]
-# runs every step, logs each under build/ci/, and ends with the count line
+# runs every step, logs each under build/ci/, and ends with a table of step times and the count line
 # a NAME that ends in '&' starts its step in the background; the step 'wait' with a list of such names
 # for its command waits for them and counts their results there, and any that no 'wait' names are
 # waited for and counted at the end
@@ -9,6 +9,9 @@ passed=0
 failed=0
 failed_names=""
 declare -A bg_pid bg_start
+origin=$(date +%s)
+times=""
+TIMEFORMAT="%R %U %S"
 count() {
     # count NAME RC START
     if [ "$2" -eq 0 ]; then
@@ -20,7 +23,14 @@ count() {
         result=FAIL
     fi
     tail -n 5 "build/ci/$1.log"
-    echo "== $1: $result in $(( $(date +%s) - $3 )) s"
+    # a background step's own time, since it may end long before its join
+    local wall=$(( $(date +%s) - $3 )) cpu=-
+    if read -r real user kernel < "build/ci/$1.time" 2>/dev/null && [ -n "$kernel" ]; then
+        wall=$(printf '%.0f' "$real")
+        cpu=$(awk -v user="$user" -v kernel="$kernel" 'BEGIN { printf "%.0f", user + kernel }')
+    fi
+    echo "== $1: $result in $wall s"
+    times+=$(printf '%-16s %6d %6d %7s' "$1" $(( $3 - origin )) "$wall" "$cpu")$'\n'
 }
 join() {
     # join NAME: wait for a background step and count it
@@ -46,16 +56,22 @@ while [ $# -ge 2 ]; do
     if [ "${name%&}" != "$name" ]; then
         name=${name%&}
         echo "== $name (background): $command"
-        bash -c "$command" >"build/ci/$name.log" 2>&1 &
+        ( time bash -c "$command" >"build/ci/$name.log" 2>&1 ) 2>"build/ci/$name.time" &
         bg_pid[$name]=$!
         bg_start[$name]=$start
         continue
     fi
     echo "== $name: $command"
-    bash -c "$command" >"build/ci/$name.log" 2>&1
+    { time bash -c "$command" >"build/ci/$name.log" 2>&1; } 2>"build/ci/$name.time"
     count "$name" $? "$start"
 done
 for step in "${!bg_pid[@]}"; do join "$step"; done
+
+# step times
+echo "== step times in s, $(nproc) cores, load $(cut -d ' ' -f 1-3 /proc/loadavg) at the end"
+printf '%-16s %6s %6s %7s\n' step start wall cpu
+printf '%s' "$times"
+
 if [ -n "$failed_names" ]; then
     echo "failed:$failed_names"
 fi
