@@ -10,6 +10,7 @@ all: test
 
 include flow/lane.mk
 include flow/chip.mk
+include flow/handoff.mk
 
 # function checks of both levels
 bench:
@@ -87,7 +88,9 @@ signoff:
 	    --check build/tully_ptr/9_final.odb" \
 	  script_selftests "bash tests/cases/power/run.sh && bash scripts/scan_shift.sh --selftest \
 	    && bash scripts/four_state.sh --selftest && bash scripts/flat_timing.sh --selftest $(FLAT_INPUTS) \
-	    && bash scripts/antenna_strict.sh --selftest"
+	    && bash scripts/antenna_strict.sh --selftest && BONDING_SELFTEST=1 openroad -exit -no_splash scripts/bonding_list.tcl \
+	    && python3 scripts/bus_plan.py --selftest --database build/tully_ptr/9_final.odb --parasitics $(SIGNOFF_PTR)/parasitics" \
+	  handoff "$(MAKE) handoff"
 
 clean:
 	rm -rf build/*

@@ -9,4 +9,5 @@ tully-ptr is a dual-end MCP strip position-time reconstructor in IHP SG13G2.
    interface
    spec
    design_review
+   bus_plan
    integration
