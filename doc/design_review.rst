@@ -104,3 +104,65 @@ The plan, the first version of the specification, was reviewed before design wor
      - run wrap, idle-lane case
 
 The review also recomputed and found sound the SRAM access times against the Liberty files, the macro fits in the bands, the pad counts per edge, the spine capacity, the one-cycle bus stations to the farthest lane and back, the receive input delays, the IR split, the chain balance, and the link and lane rates. It found the two multiplies tight, which the latency margin covers.
+
+Placement regions
+-----------------
+
+Placement regions for the west part (tully-ptr specification, section Floorplan) were planned after the RTL freeze, so the changed plan was reviewed once more, from the requirements and the specification alone, by a reviewer who had no part in it. The text reviewed held the receive FIFOs with the scheduler and the calibration logic in one region of the middle band and the cluster unit in a second region of the spine column, with an 80 um strip along the lanes kept outside it. Rows F1 to F9 are its findings. Trials then showed that neither region helps (``runs/chip_regions.rst``): the cluster region could not be placed, and the FIFO region, in every form tried, was slower at global route than free placement. The chip is placed freely, and the FIFO region stays as a variant of the placement script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Disposition
+     - Covered by
+   * - F1
+     - The 80 um strip beside the lanes holds about 166 tracks each on Metal2 and Metal4, while the hit buses, the configuration inputs, a result bus and a receiver's new write port need about 270 to 330 vertical wires there, 81% to 99% of the tracks.
+     - serious
+     - No strip is carved out, since no cluster region remains. With the FIFO region the route grew by 12% and one gcell overflowed on Metal5 at global route.
+     - global route of trials fp_3 and fb_1
+   * - F2
+     - A cluster region of 0.13 to 0.2 mm2 of cells at 62% would run from the west core edge over 950 to 1,450 um of the column, across the receivers' pads, so the receivers could not stay by their pads.
+     - moderate
+     - The cluster unit has 20,947 cells and 0.35 mm2, and the global placer refused its region once placement padding was counted (114%). It is placed freely. In the FIFO variant each receiver has a region 150 um deep beside its own data pads.
+     - trials pv8, pv9b and fp_3
+   * - F3
+     - The region's free area is 0.18 to 0.27 mm2 at the plan's band heights, not 0.35 mm2, and the units' cell area may be twice the estimate.
+     - moderate
+     - At the freeze outline the middle band is 362.88 um tall. With all their logic, the hit path's units hold 0.168 mm2 of cells in 0.339 mm2 of free rows, 64% with placement padding. Held there, the calibration logic crowded and its walk multiply became the worst path.
+     - trial fp_2
+   * - F4
+     - With the FIFO's entries in the middle band, the link clock's tree reaches 1.1 mm from the receivers, and the capture registers inherit its insertion delay against the receive window.
+     - moderate
+     - Seen in the FIFO variant: receiver A's clock tree grew from 1.27 to 1.33 ns at the slow corner to 1.80 to 2.13 ns after the clock trees. Free placement keeps the FIFOs by the receivers.
+     - clock tree stage of trial fp_3
+   * - F5
+     - The output queue's room signal that pauses the hold line travels from the south band to the cluster unit.
+     - minor
+     - Seen in the split variant: with the scheduler held in the middle band, its room logic stayed by the output queue and read -1.87 ns at placement.
+     - trial pv12
+   * - F6
+     - In shift, the FIFO's link-clock registers sit among core-clock registers, and a chain hop between the two trees is a hold hazard.
+     - minor
+     - Not reached, since the FIFOs stay by their receivers.
+     - none
+   * - F7
+     - The text gave the result buses a full cycle, while the lane's port budgets leave 4.5 ns outside the lane.
+     - minor
+     - The sentence went with the cluster region. Section Lane ports keeps the 4.5 ns.
+     - specification
+   * - F8
+     - The units table put the FIFO's write side in the receiver, which would leave pointer logic at the pads.
+     - minor
+     - The table now gives the receiver the word and strobe of the write port and the FIFO its entries, pointers and synchronizers. The region script assigns cells from their registers.
+     - specification, ``flow/chip/regions.tcl``
+   * - F9
+     - The plan did not say whether the regions exclude other cells, and the region covered the strip where the buses turn in the middle band.
+     - minor
+     - The regions steered global placement only, were removed before legalization, and started at the lanes' west edge.
+     - ``flow/chip/regions.tcl``
+
+The review also recomputed and found sound the spine's wire count, the heights of the middle band and the lane block, the outline, the gain in the take loop from the FIFO's move, the write port's 1.4 ns of its 10 ns, the short Gray pointer crossings under their 8.0 ns bound, the budgets of the hit, configuration and result buses and of the cluster unit's output word, the receive input delays, the link resets, the functional paths of shift mode, the throughput and the west edge's pad pitch.

@@ -12,7 +12,11 @@ CHIP_LANE_LIB_FAST ?= build/tully_lane/views/tully_lane_fast.lib
 CHIP_LANE_DB ?= build/tully_lane/12_final.odb
 CHIP_LANE_VIEWS := $(CHIP_LANE_LEF) $(CHIP_LANE_LIB_SLOW) $(CHIP_LANE_LIB_FAST)
 
-CHIP_OPENROAD := CHIP_BUILD=$(abspath $(CHIP_BUILD)) CHIP_LANE_LEF=$(abspath $(CHIP_LANE_LEF)) \
+# CHIP_REGIONS=1 places with the regions of flow/chip/regions.tcl, a variant that needs a build folder of its
+# own (CHIP_BUILD=build/tully_ptr_regions), since the stage hashes do not see the variable
+CHIP_REGIONS ?= 0
+
+CHIP_OPENROAD := CHIP_BUILD=$(abspath $(CHIP_BUILD)) CHIP_REGIONS=$(CHIP_REGIONS) CHIP_LANE_LEF=$(abspath $(CHIP_LANE_LEF)) \
 	CHIP_LANE_LIB_SLOW=$(abspath $(CHIP_LANE_LIB_SLOW)) CHIP_LANE_LIB_FAST=$(abspath $(CHIP_LANE_LIB_FAST)) \
 	CHIP_LANE_DB=$(abspath $(CHIP_LANE_DB)) FLOW_HOME=$(FLOW_HOME) \
 	/usr/bin/time -f "run time %e s" openroad -exit -no_splash -threads 4
@@ -35,8 +39,8 @@ CHIP_INPUTS_floorplan := $(CHIP_FLOW)/floorplan.tcl $(CHIP_FLOW)/pads.tcl $(CHIP
 	$(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_LANE_DB) $(CHIP_BUILD)/1_synth.v
 CHIP_INPUTS_macros := $(CHIP_FLOW)/macros.tcl $(CHIP_FLOW)/bands.tcl $(CHIP_COMMON) $(CHIP_BUILD)/2_floorplan.odb
 CHIP_INPUTS_pdn := $(CHIP_FLOW)/pdn.tcl $(CHIP_COMMON) $(CHIP_BUILD)/3_macros.odb
-CHIP_INPUTS_place := $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/rebuffer_chains.tcl $(CHIP_FLOW)/scan.tcl $(CHIP_FLOW)/bands.tcl $(CHIP_FLOW)/constraints.tcl \
-	$(CHIP_COMMON) $(CHIP_BUILD)/4_pdn.odb
+CHIP_INPUTS_place := $(CHIP_FLOW)/place.tcl $(CHIP_FLOW)/regions.tcl $(CHIP_FLOW)/rebuffer_chains.tcl $(CHIP_FLOW)/scan.tcl $(CHIP_FLOW)/bands.tcl \
+	$(CHIP_FLOW)/constraints.tcl $(CHIP_COMMON) $(CHIP_BUILD)/4_pdn.odb
 CHIP_INPUTS_report := $(CHIP_FLOW)/report.tcl $(CHIP_FLOW)/picture.py $(CHIP_COMMON) $(CHIP_BUILD)/5_place.odb
 CHIP_INPUTS_cts := $(CHIP_FLOW)/cts.tcl $(CHIP_FLOW)/rebuffer_chains.tcl $(CHIP_FLOW)/shift_hold.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/5_place.odb
 CHIP_INPUTS_global_route := $(CHIP_FLOW)/global_route.tcl $(CHIP_FLOW)/rebuffer_chains.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/6_cts.odb

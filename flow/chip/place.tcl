@@ -18,12 +18,33 @@ foreach bterm [$block getBTerms] {
 
 # the east channel beside the lanes and calibration SRAMs carries the east pads' wires to the south and
 # middle bands, so cells only go there when the resizer needs a buffer
-set channel [odb::dbBlockage_create $block [expr {round($east_edge * $dbu)}] [expr {round($lanes_low_y0 * $dbu)}] \
-  [$core_box xMax] [expr {round($north_y0 * $dbu)}]]
-$channel setSoft
+proc block_channel {} {
+  global block dbu east_edge lanes_low_y0 north_y0 core_box
+  set channel [odb::dbBlockage_create $block [expr {round($east_edge * $dbu)}] [expr {round($lanes_low_y0 * $dbu)}] \
+    [$core_box xMax] [expr {round($north_y0 * $dbu)}]]
+  $channel setSoft
+}
 
 # global placement, scan chains by location and electrical repair
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# CHIP_REGIONS=1 holds the receive FIFOs and the receivers in placement regions (flow/chip/regions.tcl);
+# at global route that gave -1.76 ns against -0.85 ns without them (trials fp_3 and fb_1), so the
+# recipe places freely
+if {[info exists ::env(CHIP_REGIONS)] && $::env(CHIP_REGIONS)} {
+  source $flow_dir/regions.tcl
+  # the resizer inside the timing-driven rounds stopped on the core reset net's buffering with regions
+  # (RSZ-2008, trials fp_1 and pv11), so that net is left to the repair after placement
+  set reset_net [get_nets -of_objects [get_pins u_reset_sync_core.u_bypass/X]]
+  set_dont_touch $reset_net
+  global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+  unset_dont_touch $reset_net
+  remove_regions
+  # the global placer counts a placement blockage against every region, wherever it lies (82,454 um2,
+  # trial pv10), so the channel is blocked after it
+  block_channel
+} else {
+  block_channel
+  global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+}
 
 # synchronizer stages side by side
 # the global placer pulled each second stage towards the logic that reads it: the configuration unit's
