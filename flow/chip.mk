@@ -52,7 +52,7 @@ CHIP_INPUTS_report_8_route := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHI
 CHIP_INPUTS_final := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/eco.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_FLOW)/weak_drivers.tcl \
 	$(CHIP_FLOW)/route_opens.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/8_route.odb
 CHIP_INPUTS_opens := $(CHIP_FLOW)/route_opens.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_eco.odb
-CHIP_INPUTS_detours := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_opens.odb
+CHIP_INPUTS_detours := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/detours.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_opens.odb
 CHIP_INPUTS_mend := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/mend.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
 	$(CHIP_BUILD)/9_detours.odb
 CHIP_INPUTS_hold := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/mend_hold.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \

@@ -56,7 +56,7 @@ if {$pass eq "paths"} {
 if {$pass ne "insert"} { fail "CHIP_CROSSING_PASS is $pass, neither paths nor insert" }
 set out $::env(CHIP_MEND_OUT)
 source $flow_dir/late.tcl
-late_session $stage
+routed_session $stage func
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set stream [open $list_file]
 set lines [split [string trim [read $stream]] \n]
@@ -96,15 +96,8 @@ foreach line $lines {
   }
   set at_name [get_full_name $at]
   set setup_before [get_property $at slack_max]
-  set iterm [sta::sta_to_db_pin $at]
-  lassign [[$iterm getInst] getLocation] x y
-  for {set k 0} {$k < $count} {incr k} {
-    set cell_name crossing_hold_${mended}_$k
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $at] -load_pins $at \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $cell_name -net_name ${cell_name}_net
-    incr inserted
-  }
+  delay_chain $at $count crossing_hold_$mended
+  incr inserted $count
   dict set done $at_name 1
   puts [format "crossing hold: %s at %.3f ns gets %d delay cells before %s, func setup %.3f ns there, now %.3f ns" \
     $endpoint $slack $count $at_name $setup_before [get_property [get_pins $at_name] slack_max]]

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source $flow_dir/edits.tcl
 
 # nets on failing setup paths that the ECO's incremental route sent on detours, routed again
 # The ECO's incremental global route counts the routed wires as obstacles, so some of the nets that it
@@ -12,17 +13,9 @@ source [file join [file dirname [info script]] load.tcl]
 # database that this stage writes.
 set stage $::env(CHIP_STAGE)
 set out $::env(CHIP_DETOURS_OUT)
-read_db $build/$stage.odb
-read_corners
-set_corner_rc
-set ::clock_tree_built 1
-read_mode func
+routed_session $stage func 0
 set block [ord::get_db_block]
 set reports $build/reports
-file mkdir $reports
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/parasitics/${stage}_$corner.spef
-}
 puts "detours on $stage, extracted"
 report_worst_slack -max
 report_worst_slack -min
@@ -49,15 +42,7 @@ foreach path_end $ends {
     set net [[$inst findITerm [string range $name [expr {$cut + 1}] end]] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $detours [$net getName]]} continue
     if {[llength [$net getBTerms]] || [$net getWire] eq "NULL"} continue
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [$box xMin]
-      lappend ys [$box yMin]
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set span [net_span_um $net]
     set wire_fF [expr {[sta::Net_wire_capacitance [get_nets [$net getName]] $slow max] * 1e15}]
     set limit_fF [expr {$fF_per_um * (2.0 * $span + 50.0)}]
     if {$wire_fF > $limit_fF} {
@@ -78,28 +63,8 @@ remove_fillers
 if {[dict size $detours]} {
   dict for {name net} $detours { odb::dbWire_destroy [$net getWire] }
   global_route -verbose -allow_congestion -critical_nets_percentage 10
-  set route_args [list -output_drc $reports/${out}_drc.rpt -output_maze $build/logs/${out}_maze.log -verbose 1]
-  detailed_route {*}$route_args
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp
-    global_route -allow_congestion -critical_nets_percentage 10
-    detailed_route {*}$route_args
-    incr rounds
-  }
+  route_with_antennas $out
 }
-check_antennas -report_file $reports/antennas_$out.rpt
 
-# every signal net has its wires
-set left {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { lappend left [$net getName] }
-}
-if {[llength $left]} { fail "[llength $left] nets without wires: [lrange $left 0 9]" }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_supply_pins
-check_placement -verbose
-write_stage $out
-write_def $build/$out.def
+check_all_routed
+finish_stage $out

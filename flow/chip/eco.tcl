@@ -7,35 +7,9 @@ source [file join [file dirname [info script]] load.tcl]
 set stage $::env(CHIP_STAGE)
 set mode $::env(CHIP_ECO_MODE)
 set out $::env(CHIP_ECO_OUT)
-read_db $build/$stage.odb
-read_corners
-set_corner_rc
-set ::clock_tree_built 1
-read_mode $mode
+routed_session $stage $mode
 set block [ord::get_db_block]
 set reports $build/reports
-file mkdir $reports
-
-if {$mode eq "func"} {
-  # the same constraints as at global route: scan_en free without its own hold, the transmit outputs
-  # judged one corner at a time, scan_out timed in shift only
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock clk 2.0 [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
-  set_false_path -to [get_ports {tx_data[*] tx_frame}]
-  set_false_path -to [get_ports {scan_out[*]}]
-}
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL"} {
-    set_dont_touch [get_nets [[$bterm getNet] getName]]
-  }
-}
-
-# extracted parasitics, written by a session of its own, since extraction drops the router's patches
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/parasitics/${stage}_$corner.spef
-}
 puts "ECO $mode on $stage, extracted"
 report_worst_slack -max
 report_worst_slack -min
@@ -101,25 +75,6 @@ dict for {name net} $touched {
 puts "ECO $mode: [llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
 global_route -end_incremental -verbose -allow_congestion -critical_nets_percentage 10
 
-# detailed route of the touched nets and antenna rounds
-set route_args [list -output_drc $reports/${out}_drc.rpt -output_maze $build/logs/${out}_maze.log -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp
-  # the diode nets' new guides come from repair_antennas without -allow_congestion, which the detailed
-  # router refuses when the ECO's route is congested (DRT-0352, run chip_final_f), so a fresh global
-  # route gives every net its guides again; the router keeps the wires that are there
-  global_route -allow_congestion -critical_nets_percentage 10
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $reports/antennas_$out.rpt
-
-# fill
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_supply_pins
-check_placement -verbose
-write_stage $out
-write_def $build/$out.def
+# detailed route of the touched nets and antenna rounds, then fill
+route_with_antennas $out
+finish_stage $out

@@ -3,54 +3,12 @@
 # edits changed, and writes the edited database with guides from a global route of every net, which
 # flow/chip/mend_route.tcl then routes; flow/chip/mend.tcl does the same with its own copy of this code
 
-# the routed database CHIP_STAGE in func mode with the ECO's func constraints (scan_en free without its
-# own hold, the transmit outputs judged one corner at a time, scan_out timed in shift only) and the
-# parasitics that extract.tcl wrote for it
-proc late_session {stage} {
-  global build
-  read_db $build/$stage.odb
-  read_corners
-  set_corner_rc
-  set ::clock_tree_built 1
-  read_mode func
-  unset_case_analysis [get_ports scan_en]
-  set_input_delay -clock clk 2.0 [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
-  set_false_path -to [get_ports {tx_data[*] tx_frame}]
-  set_false_path -to [get_ports {scan_out[*]}]
-  set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] eq "SIGNAL"} {
-      set_dont_touch [get_nets [[$bterm getNet] getName]]
-    }
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/parasitics/${stage}_$corner.spef
-  }
-}
-
 proc late_summary {stage_name when} {
   puts "$stage_name $when:"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
   puts "max slew violations [sta::max_slew_violation_count] capacitance violations [sta::max_capacitance_violation_count]"
-}
-
-# a buffer of master that takes over the whole net of driver (an iterm), named name, at x y in
-# database units; the driver keeps a net of its own to the buffer's input
-proc buffer_beside {driver master name x y} {
-  set block [ord::get_db_block]
-  set net [$driver getNet]
-  set short [odb::dbNet_create $block ${name}_in]
-  $driver disconnect
-  $driver connect $short
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  [$cell findITerm A] connect $short
-  [$cell findITerm X] connect $net
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  return $cell
 }
 
 # legalize the new, resized and moved cells with the rest locked, and take the wires off their nets and
@@ -102,8 +60,8 @@ proc late_number {value} {
 # hold on branches: for an endpoint under the margin, the walk goes back from it along the hold path, at
 # each cell through the input with the least hold slack, to the first pin whose setup slack leaves room
 # for a dlygate4sd3_1 (0.6 to 0.7 ns at the slow corner, 0.25 ns at the fast one), which goes in front
-# of that pin; registers, latches, clock gates, pads and macros end the walk. The same walk, written out,
-# is in flow/chip/trim.tcl. Returns the number of delay cells.
+# of that pin; registers, latches, clock gates, pads and macros end the walk. Returns the number of delay
+# cells.
 proc hold_on_branches {stage_name margin} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set stops {sg13g2_sdf* sg13g2_df* sg13g2_dl[hl]* sg13g2_*lgcp* sg13g2_IOPad* tully_lane RM_IHPSG13_*}
@@ -175,4 +133,26 @@ proc hold_on_branches {stage_name margin} {
     puts [format "%s: hold at %s stays %.3f ns: no pin back along its path has setup room" $stage_name $name $hold]
   }
   return $branch
+}
+
+# count dlygate4sd3_1 cells in series in front of pin, named prefix_0, prefix_1 and so on
+# on a clock pin each new net is a clock net; insert_buffer numbers the names that it is given, so the net
+# that now reaches the pin is checked to come from a delay cell
+proc delay_chain {pin count prefix {on_clock 0}} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [[$iterm getInst] getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set cell_name ${prefix}_$k
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $cell_name -net_name ${cell_name}_net
+    if {!$on_clock} continue
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "sg13g2_dlygate4sd3_1"} {
+      fail "no delay cell in front of [get_full_name $pin] after insert_buffer"
+    }
+    $net setSigType CLOCK
+  }
 }

@@ -154,3 +154,78 @@ proc load_extracted {stage corner} {
   read_spef $spef
   file delete $spef
 }
+
+# detailed route of a routed stage's changed nets, then up to three antenna rounds
+# each round's diode nets get their guides from a fresh global route with congestion allowed, which the
+# detailed router needs on a congested route (DRT-0352, run chip_final_f); the router keeps the wires
+# that are there. With global_first, the global router first takes in the routed nets, for stages whose
+# session has no global route of its own.
+proc route_with_antennas {out {global_first 0}} {
+  global build
+  set route_args [list -output_drc $build/reports/${out}_drc.rpt -output_maze $build/logs/${out}_maze.log -verbose 1]
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    if {$global_first} { global_route -allow_congestion -critical_nets_percentage 10 }
+    repair_antennas sg13g2_antennanp
+    global_route -allow_congestion -critical_nets_percentage 10
+    detailed_route {*}$route_args
+    incr rounds
+  }
+}
+
+proc check_all_routed {} {
+  set left {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend left [$net getName]
+    }
+  }
+  if {[llength $left]} { fail "[llength $left] nets without wires: [lrange $left 0 9]" }
+}
+
+# antenna report, fill, supplies and placement checked, database and DEF written
+proc finish_stage {out} {
+  global build
+  check_antennas -report_file $build/reports/antennas_$out.rpt
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_supply_pins
+  check_placement -verbose
+  write_stage $out
+  write_def $build/$out.def
+}
+
+# a session on a routed database CHIP_STAGE in one mode, with the parasitics that extract.tcl wrote for it
+# (extracted in a session of its own, since extraction drops the router's patches); with edit set, the
+# constraints of the edits: in func scan_en free without its own hold, the transmit outputs judged one
+# corner at a time and scan_out timed in shift only, and in every mode the pads and their board nets
+# left alone
+proc routed_session {stage mode {edit 1}} {
+  global build
+  read_db $build/$stage.odb
+  read_corners
+  set_corner_rc
+  set ::clock_tree_built 1
+  read_mode $mode
+  if {$edit && $mode eq "func"} {
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay -clock clk 2.0 [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+    set_false_path -to [get_ports {tx_data[*] tx_frame}]
+    set_false_path -to [get_ports {scan_out[*]}]
+  }
+  if {$edit} {
+    set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getSigType] eq "SIGNAL"} {
+        set_dont_touch [get_nets [[$bterm getNet] getName]]
+      }
+    }
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build/parasitics/${stage}_$corner.spef
+  }
+  file mkdir $build/reports
+}

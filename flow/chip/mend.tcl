@@ -21,17 +21,9 @@ source $flow_dir/edits.tcl
 # (CHIP_MEND_OUT_edits) and the guides for it.
 set stage $::env(CHIP_STAGE)
 set out $::env(CHIP_MEND_OUT)
-read_db $build/$stage.odb
-read_corners
-set_corner_rc
-set ::clock_tree_built 1
-read_mode func
+routed_session $stage func 0
 set block [ord::get_db_block]
 set reports $build/reports
-file mkdir $reports
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/parasitics/${stage}_$corner.spef
-}
 set slow [sta::find_scene slow]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -165,15 +157,7 @@ dict for {name reason} $mend {
   }
   set cap_pf [expr {[sta::Net_capacitance [sta_net $net] $slow max] * 1e12}]
   set buffer [[ord::get_db] findMaster [expr {$cap_pf > 1.5 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]]
-  set cell_name mend_buf_$buffered
-  set short [odb::dbNet_create $block ${cell_name}_in]
-  $driver disconnect
-  $driver connect $short
-  set cell [odb::dbInst_create $block $buffer $cell_name]
-  [$cell findITerm A] connect $short
-  [$cell findITerm X] connect $net
-  $cell setLocation {*}[$inst getLocation]
-  $cell setPlacementStatus PLACED
+  buffer_beside $driver [$buffer getName] mend_buf_$buffered {*}[$inst getLocation]
   incr buffered
 }
 puts "mend: $resized drivers resized, $buffered buffers beside drivers"

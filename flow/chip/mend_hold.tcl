@@ -10,29 +10,9 @@ source $flow_dir/edits.tcl
 # extract.tcl has written, CHIP_HOLD_OUT the database that this round writes.
 set stage $::env(CHIP_STAGE)
 set out $::env(CHIP_HOLD_OUT)
-read_db $build/$stage.odb
-read_corners
-set_corner_rc
-set ::clock_tree_built 1
-read_mode func
+routed_session $stage func
 set block [ord::get_db_block]
 set reports $build/reports
-file mkdir $reports
-# the same constraints as the ECO's func round
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk 2.0 [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
-set_false_path -to [get_ports {tx_data[*] tx_frame}]
-set_false_path -to [get_ports {scan_out[*]}]
-set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL"} {
-    set_dont_touch [get_nets [[$bterm getNet] getName]]
-  }
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/parasitics/${stage}_$corner.spef
-}
 puts "mend hold on $stage, extracted"
 report_worst_slack -max
 report_worst_slack -min
@@ -67,26 +47,7 @@ foreach inst $changed {
 }
 global_route -end_incremental -verbose -allow_congestion -critical_nets_percentage 10
 
-set route_args [list -output_drc $reports/${out}_drc.rpt -output_maze $build/logs/${out}_maze.log -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp
-  global_route -allow_congestion -critical_nets_percentage 10
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $reports/antennas_$out.rpt
+route_with_antennas $out
 
-set left {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { lappend left [$net getName] }
-}
-if {[llength $left]} { fail "[llength $left] nets without wires: [lrange $left 0 9]" }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_supply_pins
-check_placement -verbose
-write_stage $out
-write_def $build/$out.def
+check_all_routed
+finish_stage $out

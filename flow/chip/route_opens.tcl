@@ -33,28 +33,9 @@ puts "[llength $opens] nets without wires: [lrange $opens 0 9]"
 # and routes the nets that have none
 if {[llength $opens]} {
   global_route -verbose -allow_congestion -critical_nets_percentage 10
-  set route_args [list -output_drc $reports/${out}_drc.rpt -output_maze $build/logs/${out}_maze.log -verbose 1]
-  detailed_route {*}$route_args
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp
-    global_route -allow_congestion -critical_nets_percentage 10
-    detailed_route {*}$route_args
-    incr rounds
-  }
+  route_with_antennas $out
 }
-check_antennas -report_file $reports/antennas_$out.rpt
 
 # every signal net now has its wires
-set left {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} { lappend left [$net getName] }
-}
-if {[llength $left]} { fail "[llength $left] nets still without wires: [lrange $left 0 9]" }
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_supply_pins
-check_placement -verbose
-write_stage $out
-write_def $build/$out.def
+check_all_routed
+finish_stage $out

@@ -16,7 +16,7 @@ source $flow_dir/edits.tcl
 set stage $::env(CHIP_STAGE)
 set rules_out $::env(CHIP_MEND_OUT)
 source $flow_dir/late.tcl
-late_session $stage
+routed_session $stage func
 set block [ord::get_db_block]
 file mkdir $build/reports
 set slow [sta::find_scene slow]
@@ -126,23 +126,8 @@ foreach entry $late {
     puts [format "rules: %s misses setup by %.3f ns, its Q pin has %.3f ns: no room for a later clock" $name [expr {-$d_slack}] $q_slack]
     continue
   }
-  set clock_pin [get_pins $name/CLK]
-  set iterm [sta::sta_to_db_pin $clock_pin]
-  lassign [[$iterm getInst] getLocation] x y
-  for {set k 0} {$k < $count} {incr k} {
-    set cell_name rules_skew_${skewed}_$k
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $cell_name -net_name ${cell_name}_net
-    # insert_buffer numbers the names that it is given, so the new net is the clock pin's
-    set net [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-    if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "sg13g2_dlygate4sd3_1"} {
-      fail "no delay cell in front of [get_full_name $clock_pin] after insert_buffer"
-    }
-    $net setSigType CLOCK
-    incr skew_cells
-  }
+  delay_chain [get_pins $name/CLK] $count rules_skew_$skewed 1
+  incr skew_cells $count
   puts [format "rules: %s misses setup by %.3f ns with %.3f ns after it: %d delay cells on its clock, now %.3f and %.3f ns" \
     $name [expr {-$d_slack}] $q_slack $count [get_property [get_pins $name/D] slack_max] [get_property [get_pins $name/Q] slack_max]]
   incr skewed

@@ -25,7 +25,7 @@ source $flow_dir/edits.tcl
 set stage $::env(CHIP_STAGE)
 set trim_out $::env(CHIP_MEND_OUT)
 source $flow_dir/late.tcl
-late_session $stage
+routed_session $stage func
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -165,79 +165,8 @@ trim_summary "after design repair"
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 trim_summary "after hold repair"
 
-# hold on branches: for an endpoint under the margin, the walk goes back from it along the hold path, at
-# each cell through the input with the least hold slack, to the first pin whose setup slack leaves room
-# for the delay cell's slow-corner delay (0.6 to 0.7 ns for dlygate4sd3_1, 0.25 ns at the fast corner)
-set delay_master sg13g2_dlygate4sd3_1
-set setup_room 0.85
-set stops {sg13g2_sdf* sg13g2_df* sg13g2_dl[hl]* sg13g2_*lgcp* sg13g2_IOPad* tully_lane RM_IHPSG13_*}
-proc is_stop {cell} {
-  set ref [get_property $cell ref_name]
-  foreach pattern $::stops {
-    if {[string match $pattern $ref]} { return 1 }
-  }
-  return 0
-}
-set branch 0
-set unmended {}
-for {set round 0} {$round < 3} {incr round} {
-  set ends {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
-    lappend ends [get_full_name [get_property $path_end endpoint]]
-  }
-  if {![llength $ends]} break
-  set inserted 0
-  foreach name [lsort -unique $ends] {
-    set pin [get_pins -quiet $name]
-    if {![llength $pin]} continue
-    set hold [number [get_property $pin slack_min]]
-    if {$hold >= $hold_margin} continue
-    set at ""
-    for {set depth 0} {$depth < 40} {incr depth} {
-      if {[number [get_property $pin slack_max]] > $setup_room} {
-        set at $pin
-        break
-      }
-      set net [get_nets -quiet -of_objects $pin]
-      if {![llength $net]} break
-      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-      if {[llength $driver] != 1} break
-      set cell [get_cells -of_objects $driver]
-      if {[is_stop $cell]} break
-      set next ""
-      set least 1e9
-      foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-        set value [number [get_property $input slack_min]]
-        if {$value < $least} {
-          set least $value
-          set next $input
-        }
-      }
-      if {$next eq ""} break
-      set pin $next
-    }
-    if {$at eq ""} {
-      dict set unmended $name $hold
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $at]
-    lassign [[$iterm getInst] getLocation] x y
-    set cell_name trim_hold_$branch
-    puts [format "trim: %s (hold %.3f ns) gets %s before %s, setup %.3f ns there" $name $hold $cell_name \
-      [get_full_name $at] [get_property $at slack_max]]
-    insert_buffer -buffer_cell $delay_master -net [get_nets -of_objects $at] -load_pins $at \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name $cell_name -net_name ${cell_name}_net
-    incr branch
-    incr inserted
-    dict unset unmended $name
-  }
-  trim_summary "after hold round $round on branches ($inserted delay cells)"
-  if {!$inserted} break
-}
-dict for {name hold} $unmended {
-  puts [format "trim: hold at %s stays %.3f ns: no pin back along its path has setup room" $name $hold]
-}
+# hold on branches, with the walk of flow/chip/late.tcl
+set branch [hold_on_branches trim $hold_margin]
 puts "trim: [llength $delay_cells] delay cells out, $weak buffers beside weak drivers, $resized resized,\
   $branch delay cells on branches"
 

@@ -6,8 +6,6 @@
 # since insert_buffer stopped in its legalizer on this design; the caller legalizes and routes again.
 proc isolate_weak_drivers {min_span_um max_paths} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set buffer [[ord::get_db] findMaster sg13g2_buf_8]
   set done {}
   set drivers {}
   foreach path_end [find_timing_paths -path_delay max -group_path_count $max_paths -endpoint_path_count 1 \
@@ -24,31 +22,13 @@ proc isolate_weak_drivers {min_span_um max_paths} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $done [$net getName]]} continue
       if {[llength [$net getBTerms]]} continue
       dict set done [$net getName] 1
-      set xs {}
-      set ys {}
-      foreach other [$net getITerms] {
-        set box [[$other getInst] getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
-      }
-      set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-      if {$span >= $min_span_um} { lappend drivers $iterm }
+      if {[net_span_um $net] >= $min_span_um} { lappend drivers $iterm }
     }
   }
   set count 0
   foreach iterm $drivers {
-    set net [$iterm getNet]
     set inst [$iterm getInst]
-    set name weak_iso_$count
-    set short [odb::dbNet_create $block ${name}_in]
-    $iterm disconnect
-    $iterm connect $short
-    set cell [odb::dbInst_create $block $buffer $name]
-    [$cell findITerm A] connect $short
-    [$cell findITerm X] connect $net
-    $cell setLocation {*}[$inst getLocation]
-    $cell setPlacementStatus PLACED
+    buffer_beside $iterm sg13g2_buf_8 weak_iso_$count {*}[$inst getLocation]
     incr count
   }
   puts "isolated $count weak drivers on nets longer than $min_span_um um"
@@ -61,7 +41,6 @@ proc isolate_weak_drivers {min_span_um max_paths} {
 # each data input pad whose core net spans more than min_span_um gets a buf_8 beside it
 proc isolate_input_pads {min_span_um} {
   set block [ord::get_db_block]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set buffer [[ord::get_db] findMaster sg13g2_buf_8]
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -78,30 +57,13 @@ proc isolate_input_pads {min_span_um} {
     if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
     if {[$net getSigType] ne "SIGNAL"} continue
     if {[llength [$net getITerms]] < 2} continue
-    set xs {}
-    set ys {}
-    foreach other [$net getITerms] {
-      set box [[$other getInst] getBBox]
-      lappend xs [$box xMin]
-      lappend ys [$box yMin]
-    }
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    if {$span < $min_span_um} continue
-    set name pad_iso_$count
-    set short [odb::dbNet_create $block ${name}_in]
-    $iterm disconnect
-    $iterm connect $short
-    set cell [odb::dbInst_create $block $buffer $name]
-    [$cell findITerm A] connect $short
-    [$cell findITerm X] connect $net
+    if {[net_span_um $net] < $min_span_um} continue
     # beside the pad's inner edge, inside the core
     set core [$block getCoreArea]
     set box [$inst getBBox]
     set x [expr {max([$core xMin], min([$core xMax] - [$buffer getWidth], [$box xMin]))}]
     set y [expr {max([$core yMin], min([$core yMax] - [$buffer getHeight], [$box yMin]))}]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
+    buffer_beside $iterm sg13g2_buf_8 pad_iso_$count $x $y
     incr count
   }
   puts "isolated $count input pads on nets longer than $min_span_um um"
