@@ -122,7 +122,10 @@ end_incremental_route
 # into the router's first pass instead. The diode nets' guides from repair_antennas come without
 # -allow_congestion, which the detailed router refuses on a congested route (DRT-0352), so a fresh global
 # route with the same layer adjustments gives every net its guides again
-repair_antennas sg13g2_antennanp -iterations 3
+# the detailed route still left 135 nets over the limit (run clean_1), and the antenna round after it took
+# a second detailed route of 51 minutes, so the global routes are repaired with 30% of margin; the first
+# detailed route of run fb_1 still left 161 nets over the limit
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 detailed_placement
 global_connect
 global_route -verbose -allow_congestion -critical_nets_percentage 10 \
