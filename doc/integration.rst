@@ -6,7 +6,7 @@ tully-ptr integration
 Bonding and supplies
 --------------------
 
-The bonding list gives every pad's name, edge, order and bond-pad center. ``make handoff`` writes it with the other views into build/handoff/, and runs/ keeps the copy from the release run. Its coordinates are those of the routed die and are not repeated here.
+The bonding list gives every pad's pin number, name, edge, order, bond-pad center, cell and kind (supply or signal). ``make handoff`` writes it from the routed die with the other views into build/handoff/ (``scripts/bonding_list.tcl``). The copy in runs/ is that of the last signed-off die, run clean_1, and the release run replaces it. Its coordinates are not repeated here.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The bonding list gives every pad's name, edge, order and bond-pad center. ``make
      - 1 pair
      - 2 pairs
 
-Every supply pad must be bonded. The core supply is 1.2 V nominal and the I/O supply 3.3 V nominal. Timing is signed off at the slow corner (1.08 V core, 3.0 V I/O, 125 C) and at the fast corner (1.32 V core, 3.6 V I/O, -40 C). The pad currents at the workload's power, against the pads' DC limits, are recorded in runs/.
+Every supply pad must be bonded. The core supply is 1.2 V nominal and the I/O supply 3.3 V nominal. Timing is signed off at the slow corner (1.08 V core, 3.0 V I/O, 125 C) and at the fast corner (1.32 V core, 3.6 V I/O, -40 C). At the workload's power of run ptr_full_c, 78.3 mW at the typical corner, each ``VDD`` or ``VSS`` pad carries about 7.8 mA against its DC limit of 747 mA, and each ``IOVDD`` or ``IOVSS`` pad about 2.5 mA against 2,730 mA (``scripts/pad_currents.py``). These currents are estimates, because the lanes and the SRAMs enter that power through their Liberty views.
 
 Clocks and reset
 ----------------

@@ -786,5 +786,156 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - mutant_proofs.rst
+   * - corr_1
+     - tully_ptr
+     - clean_1's final database timed by the flow with each standard-cell Liberty against sign-off's 100 worst endpoints: 0.1.4 reads -0.199 ns (mean -0.184 ns apart), 0.1.3 equals sign-off on all 100 setup and 100 hold endpoints
+     - +0.041
+     - not recorded
+     - +0.063
+     - not run
+     - not run
+     - not recorded
+     - flow_signoff_correlation.rst
+   * - m5_1
+     - tully_ptr
+     - clean_1's final database with the 43 signal ports on the pad cells' Metal5, GDS and ``signoff --only routing,lvs``: routing passes all but the pending row, LVS 28 of 29 (the lane's own sign-off not in the trial's folder)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - port_pins.rst
+   * - pv8
+     - tully_ptr
+     - placement with the cluster unit in a region: refused by the global placer at 114%
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not recorded
+     - chip_regions.rst
+   * - fp_2
+     - tully_ptr
+     - global route with the hit path's units in the middle band and the receivers by their pads; worst the calibration walk multiply
+     - -2.285
+     - -55.97
+     - -0.095 (slow)
+     - 0
+     - not run
+     - not recorded
+     - chip_regions.rst
+   * - pv12
+     - tully_ptr
+     - placement with the FIFOs and scheduler, and calibration and configuration, in two regions; worst the scheduler's room logic
+     - -1.870
+     - -11.99
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+     - chip_regions.rst
+   * - fp_3
+     - tully_ptr
+     - global route with the receive FIFOs in a region (``CHIP_REGIONS=1``, as trial pv13 at placement); 5.40 m of route
+     - -1.761
+     - -15.32
+     - -0.057 (slow)
+     - 1
+     - not run
+     - not recorded
+     - chip_regions.rst
+   * - fb_1
+     - tully_ptr
+     - global route of the recipe: platform Liberty, ports on Metal5, antenna repair with 30% margin, free placement; 4.83 m of route
+     - -0.849
+     - -9.84
+     - +0.062 (slow)
+     - 0
+     - not run
+     - not recorded
+     - chip_regions.rst
+   * - fb_lane_1
+     - tully_lane
+     - the lane rebuilt with the platform Liberty and ``signoff run`` at three jobs beside the chip's route; every check that had finished at this commit passed
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - not recorded
+     - chip_regions.rst
+   * - handoff_4
+     - both
+     - ``make handoff`` on clean_1's databases: 53 files and a manifest
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - handoff.rst
+   * - bus_plan_1
+     - tully_ptr
+     - ``scripts/bus_plan.py`` on clean_1's database and SPEF: 18 tables, self-test 7 of 7
+     - +3.462 (worst bus)
+     - not recorded
+     - +0.071 (worst bus)
+     - not run
+     - not run
+     - not recorded
+     - ``doc/bus_plan.rst``
+   * - ci_fast_1
+     - both
+     - ``bash .ci/run`` in a fresh clone with an empty HOME, the function runs and mutant proofs in the background at ``-j 9``: 14 passed, 0 failed, 20 min 54 s (before: about 2 h, run ci_check)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ci_time.rst
+   * - fp_j6
+     - tully_ptr
+     - function_ptr alone at ``-j 6``: 2,256 s, 4,160 CPU s, the mutant build waits for the bench build
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ci_time.rst
+   * - fl_j9
+     - tully_lane
+     - function_lane alone at ``-j 9`` on six cores: 1,215 s, 3,601 CPU s, three bench builds at once
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ci_time.rst
+
+   * - eq_1
+     - tully_ptr
+     - ``route_opens.tcl`` and ``mend_route.tcl`` with the shared procedures on clean_1's inputs: ``9_opens`` and ``9_rules`` equal to clean_1's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - late_stages_shared.rst
+   * - eq_2
+     - tully_ptr
+     - trim, rules, crossing hold, mend, detours and hold before and after the shared procedures, same inputs, platform Liberty: every output equal
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - late_stages_shared.rst
 
 Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_cross_t). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

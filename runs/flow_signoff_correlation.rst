@@ -9,9 +9,9 @@ The Liberty differs. The flows read the kit's standard-cell Liberty, revision 0.
 
 Run corr_1 timed ``9_final.odb`` of clean_1 (equal to ptr_full_c's) with ``flow/chip/stage_timing.tcl`` in mode func, once with each Liberty, and compared the 100 worst endpoints of sign-off's ``sta.tsv`` of ptr_full_c, setup and hold, with ``scripts/correlate_timing.py``. A difference is the flow's slack less sign-off's, in ns.
 
-=========  ======  =====  ==========  ===============  =========  ==========
-Liberty    Corner  Check  Worst flow  Worst sign-off   Mean diff  Max |diff|
-=========  ======  =====  ==========  ===============  =========  ==========
+=========  ======  =====  ==========  ===============  =========  ============
+Liberty    Corner  Check  Worst flow  Worst sign-off   Mean diff  Largest diff
+=========  ======  =====  ==========  ===============  =========  ============
 0.1.4      slow    setup  -0.1994     +0.0414          -0.1844    0.3001
 0.1.4      slow    hold   +0.0649     +0.1340          -0.0411    0.0745
 0.1.4      fast    setup  +1.0305     +1.0380          -0.0804    0.1955
@@ -20,7 +20,7 @@ Liberty    Corner  Check  Worst flow  Worst sign-off   Mean diff  Max |diff|
 0.1.3      slow    hold   +0.1340     +0.1340          0.0000     0.0000
 0.1.3      fast    setup  +1.0380     +1.0380          0.0000     0.0000
 0.1.3      fast    hold   +0.0630     +0.0630          0.0000     0.0000
-=========  ======  =====  ==========  ===============  =========  ==========
+=========  ======  =====  ==========  ===============  =========  ============
 
 The 0.24 ns between the flow and sign-off came from the Liberty alone. Both flows, the lane's and the chip's, now read the platform's standard-cell Liberty in synthesis, in every OpenROAD stage and in their timing views, and ``scripts/flat_timing.sh`` takes it by default. The SRAM and pad views were already the ones that sign-off reads (the platform's 64x64 SRAM view differs from the kit's only in one capacitance limit written in farads, which sign-off corrects).
 

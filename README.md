@@ -6,47 +6,62 @@ tully-ptr is a dual-end MCP strip position-time reconstructor. It takes the hit 
 
 The routed lane is in `runs/tully_lane.png`.
 
-The design is **not signed off**. The lane `tully_lane` is signed off: its whole run gives SIGNOFF PASS (runs lane_full_5, lane_full_6 and lane_full_7, the last two each rebuilt from an empty build folder, all with the same figures; `runs/signoff.csv`). The chip's whole sign-off run ptr_full_c, on the final database of run chip_cross_t, ends SIGNOFF OPEN: 29 checks pass (slack, electrical, clocks, drc, LVS, antenna, IR, power, gatesim, bench, coverage, mutants and levels among them), 4 are N/A, and one is open, the routing limit that holds the bond pads' TopMetal2 pins to Metal5, which misstates the requirements and stays on the open list (`signoff/pending`). Its timing closes at every corner in both modes: setup +0.041 ns at the slow corner and hold +0.063 ns at the fast one, with no pin over its slew or capacitance limit and every clock pin within 150 ps of slew. Flat timing of both levels' final netlists agrees (FLAT PASS, run final_c). Run clean_1, `make signoff` from a clean checkout, rebuilt both levels to the same databases and gave the same sign-off results at both levels, and every own check passed; one step of self-tests failed on a wrong default path and passed when run again after the fix (`runs/make_signoff_clean.rst`).
+## Status
 
-The chip reached this from the routed database through the post-route stages of `make chip-final`: the ECO's func and shift rounds, the open-net route, the detour, mend, hold, trim and rules stages, and a crossing-hold stage added in this pass (`flow/chip/crossing_hold.tcl`). The rules stage clocks 13 registers later by 15 delay cells, judged in func alone, which left three paths from the receive FIFO's entries 0.22 ns short of hold in shift, where the link clocks come from the core clock (run ptr_full_t); the new stage mends such paths on branches where func setup has room (`runs/chip_rework.rst`).
+The design is **not signed off**, and release 1.0 is not declared.
 
-Since ptr_full_1 (frozen RTL), the cluster unit's RTL has four changes, three with timing reports and one with the sign-off rtl report as their reasons, the fourth (the window comparison as a generate-propagate tree) proved equal to the unit before it by `scripts/equiv_rtl.sh` (tully-ptr specification, section RTL freeze).
+- The lane `tully_lane` is signed off: SIGNOFF PASS, 28 checks (runs lane_full_5 to lane_full_7 and clean_1, `runs/signoff.csv`).
+- The chip's last whole sign-off, clean_1 (equal to ptr_full_c), ends SIGNOFF OPEN. 29 checks pass, and routing:top_layer is open in `signoff/pending`, because its database has the 43 signal ports on the bond pads' TopMetal2. The floorplan now puts them on the pad cells' Metal5 terminal shapes, and that database with its ports so moved passes routing and LVS (trial m5_1, `runs/port_pins.rst`).
+- clean_1's databases come from the flow of commit a24035c. The flow has changed since, so they are no longer what `make signoff` rebuilds: both levels now read the standard-cell Liberty that sign-off reads (with it the flow's timing of clean_1's database equals sign-off's on the 100 worst paths, run corr_1), the signal ports are on Metal5, and the global route repairs antennas with 30% of margin. With this flow the chip has been built through global route (run fb_1, -0.849 ns at the slow corner, no overflow) and its first detailed route. The lane with this Liberty passes every check of its sign-off run that had finished at this commit (run fb_lane_1).
+- Placement regions for the receive FIFOs and the cluster unit were tried and not adopted (`runs/chip_regions.rst`, review in `doc/design_review.rst`).
+- CI runs in 21 minutes (run ci_fast_1, `runs/ci_time.rst`). `make handoff` builds the hand-off views from the signed-off databases (run handoff_4, `runs/handoff.rst`).
 
-Known weaknesses, besides the open sign-off items:
+Open, in the order of the work left:
 
-- `make signoff` ran from a clean checkout only in two parts (run clean_1, `runs/make_signoff_clean.rst`). The first invocation was stopped in the chip's trim stage, and the second in the same folder kept every finished stage by its inputs' content and ran the rest. Every chip database is bit for bit the one that ptr_full_c signed off. Its own-check self-test step failed on a default path in `scripts/flat_timing.sh`, and only that step was run again after the fix (run clean_1b). The hold line bound proofs joined the steps after the run had started. The chain takes about seven and a half hours: the lane 13 minutes, the chip to detailed routing 2 h 43 min (detailed routing 136 minutes at twelve threads), the post-route stages about 3 h 26 min, the GDS 15 minutes and the chip's sign-off 53 to 68 minutes, with the lane's sign-off (117 minutes at three jobs) beside the chip's build.
-- Setup closes by little: +0.041 ns at sign-off and -0.199 ns on the flow's own extraction. The worst paths are the cluster unit's ghost-event registers (`q_above` to `ev_ghost`) and calibration unit A's `hit_0_charge` registers, whose take signal goes from receive FIFO A to the hit scheduler and back, about 1.1 mm each way; both are carried by the rules stage's useful skew. The cluster unit's cells spread along 1.9 mm of the west logic column, and a floorplan that keeps the unit and receive FIFO A nearer the scheduler is the larger fix, not tried.
-- Four mutants of the chip's mutant run survive (25, 94, 99 and 105 of run function_ptr_m1). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change (`make mutant-proofs`, also in CI), and its self-test refutes five mutants that change the outputs. The proofs of 25 and of the second part of 105 take as given that the cluster unit's hold line never holds more than 32 entries, and `tests/mutants/line_bound.py` proves that bound of the chip from reset, with the lanes' result timing proven of the lane itself (run proofs_free, `runs/mutant_proofs.rst`). Each macro is modelled by a read word that is free in every cycle and shared by the two copies (`tests/mutants/README.rst`). The earlier run of these proofs read every macro word as 0, which run proofs_free corrects.
-- The rules stage still judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift; the skew's delay cells in front of clock pins are judged by sign-off only as ordinary cells.
-- The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column, which the detour stage only mends on failing setup paths.
-- The chip SDC sets no fanout limit, which the ECO sets for itself; a trial that set it and barred the smallest buffers from placement on was worse at global route (run chip_fan_t, -1.246 ns against -0.806 ns).
-- The span computation in `flow/chip/weak_drivers.tcl` and the antenna loop and the final checks in the route, ECO, open-net, detour, mend and hold scripts are repeated rather than shared (only the legalization of changed cells is shared, in `flow/chip/edits.tcl`), the mend and hold scripts repeat the session set-up of the ECO and detour scripts, the branch hold walk is written twice (`flow/chip/trim.tcl` and `flow/chip/late.tcl`), and the chain of delay cells in front of a pin is written in both `flow/chip/rules.tcl` and `flow/chip/crossing_hold.tcl`.
-- The bench's power-on step raises test_mode for 2 ns so that a two-state simulator sees the reset edge, which a board with test_mode tied low does not apply.
-- The flows read the kit's standard-cell Liberty (0.1.4) and sign-off the platform's copy (0.1.3).
+- The chip of this flow through the post-route stages and sign-off. The post-route chain (ECO rounds, open nets, detours, mend, hold, trim, rules and crossing hold) has not been run on it, so the stages that no longer change anything are not yet known or dropped. The code that the stages repeated is now shared (session set-up, the detailed route with its antenna rounds, fill and writing, buffers beside drivers, net spans, the branch hold walk and delay-cell chains), and every refactored stage but the ECO's wrote the same database as before (runs eq_1 and eq_2, `runs/late_stages_shared.rst`).
+- Setup margin: +0.041 ns at the last sign-off, carried by the rules stage's useful skew. The worst paths of this flow at global route are the calibration unit's walk multiply and the cluster unit's ghost logic.
+- `make signoff` from a clean checkout in one invocation within five hours. clean_1 took about 7.5 h in two invocations. In run fb_1 the first detailed route ended clean in 55 minutes (78 in clean_1), but the antenna repair at global route, now with 30% of margin, still left 161 nets over the limit, so the second detailed route after the antenna round remains (51 minutes in clean_1); the detailed route's tail still runs on a few workers.
+- `signoff run --release` has not been run at either level.
 
-The RTL is frozen from this commit. A later change to `rtl/` needs a reason from a report, a review or a failing test, named in its commit (tully-ptr specification, section RTL freeze).
+Known weaknesses:
+
+- Four mutants of the chip's mutant run survive (25, 94, 99 and 105 of run function_ptr_m1). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change, with each macro modelled by a read word that is free in every cycle. The proofs of 25 and of the second part of 105 take as given that the cluster unit's hold line never holds more than 32 entries, which `tests/mutants/line_bound.py` proves of the chip from reset (run proofs_free, `runs/mutant_proofs.rst`).
+- The rules stage judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift. The skew's delay cells in front of clock pins are judged by sign-off only as ordinary cells.
+- The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column, which the detour stage mends only on failing setup paths.
+- The chip SDC sets no fanout limit, which the ECO sets for itself. A trial that set it and barred the smallest buffers from placement was worse at global route (run chip_fan_t).
+- The bus plan's tables (`doc/bus_plan.rst`) and the bonding list in `runs/` are those of clean_1's databases. The tables report neither slew nor coupling, nor mode shift.
+- The chip's timing models in the hand-off carry no arc from `tx_clk` to `tx_clk_out`, because the forwarded clock is a generated clock on that port (`runs/handoff.rst`).
 
 ## Targets and results
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, lane | 8.333 ns | setup +0.305 ns (slow), hold +0.037 ns (fast), sign-off extraction | lane_full_5, lane_full_6 |
-| Core clock, chip | 8.333 ns | setup +0.041 ns (slow), hold +0.063 ns (fast), sign-off extraction, in func and shift; the flow's own extraction reads -0.199 ns and +0.025 ns | ptr_full_c, chip_cross_t |
-| Shift mode, chip | 50 ns | setup +12.384 ns (slow), hold +0.063 ns (fast) | ptr_full_c |
-| Forwarded transmit clock, one corner | window 3.5 / 2.0 ns | setup +0.866 ns, hold +1.973 ns (slow); +1.031 / +2.262 ns (fast), the flow's extraction | chip_cross_t |
-| Sustained hit rate per end (`sustained_mhits`) | at least 16.6 M/s | 16.667 M/s | bench_ptr_prefix |
-| Latency, completing hit register to cluster input | at most 12, equal in every lane | 10 in each of the four lanes | `make latency` |
-| Core outline at freeze | 1.5 tall to wide, 53% | core 1723.68 x 2585.52 um (1.5000), die 2544.48 x 3409.56 um, 53.00% by the freeze netlist, 56.72% as laid out; OUTLINE PASS on the final database | `scripts/outline.py` on chip_cross_t |
-| Function checks | bench, coverage 90%, mutants 85% and 70% | lane: bench, coverage (100% lines, 98.5% branches) and mutants (30 of 30, 19 of 20; 30 of 30 and 20 of 20 in run fn_lane_fc with the free-cycle test) pass; chip: bench 18 of 18, coverage (99.30% lines, 98.05% branches) and mutants (29 of 30, 17 of 20) pass | lane_full_3, fn_lane_fc, ptr_full_c, function_ptr_m1 |
-| Scan shift | two chains within 5% | 5,057 and 5,056 cycles through lanes 0-1 and 2-3, 0.0% apart, three lockup latches, SCAN PASS | `scripts/scan_shift.sh` on chip_cross_t |
-| Four-state reset | no control output unknown | 206 ports over 1,199 cycles, none unknown | `scripts/four_state.sh` |
-| Lane power at the workload | recorded | 2.503 mW, static IR drop 0.053% | lane_full_3, lane_full_4 |
-| Chip power at the workload | recorded | 78.29 mW (core 37.42 mW, pads 40.87 mW), IR PASS (static, chip level, 8.79 mV worst) | ptr_full_c |
-| Combined IR drop, both levels | at most 3% per rail | VDD 0.292%, VSS 0.202% at the lanes' worst points (lane plus chip at that lane); chip worst 8.79 mV on VDD and 3.64 mV on VSS; IR PASS | `scripts/ir_combined.py` on lane_full_7 and ptr_full_c |
-| Supply pad currents | within each pad's DC limit | core 37.4 mW: 7.8 mA per VDD or VSS pad of 747; I/O 40.9 mW: 2.5 mA per pad of 2,730; PADS PASS (limits from the LEFs, see `runs/chip_route.rst`) | `scripts/pad_currents.py` on ptr_full_c |
-| Flat timing, both levels | setup and hold met | setup +0.041 ns, equal to sign-off; hold +0.037 ns (fast); every path into and out of the lanes has slack; FLAT PASS | `scripts/flat_timing.sh`, run final_c (`runs/flat_timing_final_c.rst`) |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks); chip SIGNOFF OPEN, 29 checks pass and the routing limit is open as the only item (`signoff/pending`) | lane_full_5, lane_full_6, lane_full_7, ptr_full_c, clean_1 |
-| `make signoff` from a clean checkout | every level to GDS, the sign-off command and the own checks | every chip database bit for bit that of ptr_full_c, the GDS identical in klayout's comparison; lane SIGNOFF PASS (twice), chip SIGNOFF OPEN with the figures above; 13 of 14 steps passed, and script_selftests failed on a wrong default path in flat timing's self-test, then passed alone after the fix; about 7.5 h, resumed once | clean_1, clean_1b (`runs/make_signoff_clean.rst`) |
+Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
+
+| Target | Limit | Result | Run | Commit |
+|---|---|---|---|---|
+| Core clock, lane | 8.333 ns | setup +0.305 ns, hold +0.037 ns | lane_full_7, clean_1 | a24035c |
+| Core clock, chip | 8.333 ns | setup +0.041 ns, hold +0.063 ns, in func and shift | ptr_full_c, clean_1 | a24035c |
+| Link clocks `rx_a_clk`, `rx_b_clk`, `tx_clk` | 10 ns | setup +1.450, +2.214 and +2.545 ns; hold +0.146, +0.147 and +0.075 ns | corr_1 (flow timing with sign-off's Liberty, equal to sign-off on its 100 worst paths) | a24035c |
+| Uncertainties | setup 0.25 ns on `clk`, 0.30 ns on the link clocks; hold 0.05 ns | as limited; sign-off's sdc check passes | ptr_full_c | a24035c |
+| Receive window | data valid 3.0 ns before to 2.0 ns after the forwarded clock | setup +2.21 ns, hold +1.24 ns at the slow corner; +2.52 and +1.64 ns at the fast one | ptr_full_c | a24035c |
+| Transmit window into 10 pF | 3.5 ns before to 2.0 ns after `tx_clk_out` | +0.876 and +1.985 ns at the slow corner; +1.038 and +2.271 ns at the fast one | corr_1 | a24035c |
+| Shift mode, chip | 50 ns (20 MHz) | setup +12.384 ns, hold +0.063 ns | ptr_full_c | a24035c |
+| Scan chains | two, within 5% of each other | 5,057 and 5,056 cycles through lanes 0-1 and 2-3, three lockup latches, SCAN PASS | `scripts/scan_shift.sh` in clean_1 | a24035c |
+| Clock gates | at the root of every lane and of the cluster unit | one `sg13g2_slgcp_1` at each lane's root, and the cluster unit's root gate with 69 more inside it | final netlists of clean_1 | a24035c |
+| Latency, completing hit register to cluster input | at most 12 cycles, equal in every lane | 10 in each of the four lanes | `make latency` in clean_1 | 5de82d9 |
+| Sustained hit rate per end | at least 16.6 M/s | 16.667 M/s | bench_ptr_prefix | 89d0d2c |
+| Core outline | 1.5 tall to wide, 53%; die area at most 8,676,000 um2 | core 1,723.68 x 2,585.52 um, die 2,544.48 x 3,409.56 um (8,675,504 um2), 53.00% by the freeze netlist, OUTLINE PASS | `scripts/outline.py` in clean_1 | a24035c |
+| Layers | signals on Metal1 to Metal5, supplies up to TopMetal2 | every net inside the ring on Metal2 to Metal5; the signal ports on TopMetal2 (open item), on Metal5 in trial m5_1 | clean_1, m5_1 | a24035c, 3d1b9cc |
+| IR drop, lane | at most 1% | 0.053% | lane_full_4 | c0eea47 |
+| IR drop, chip | at most 2% | 8.79 mV on VDD (0.73%), 3.64 mV on VSS | ptr_full_c | a24035c |
+| IR drop, both levels | at most 3% per rail | VDD 0.292%, VSS 0.202% at the lanes' worst points, IR PASS | `scripts/ir_combined.py` in clean_1 | a24035c |
+| Supply pad currents | within each pad's DC limit | core 7.8 mA per VDD or VSS pad of 747 mA; I/O 2.5 mA per pad of 2,730 mA; PADS PASS | `scripts/pad_currents.py` in clean_1 | a24035c |
+| Power at the workload | recorded | chip 78.29 mW (core 37.42 mW, pads 40.87 mW), lane 2.503 mW | ptr_full_c, lane_full_3 | a24035c |
+| Function checks | bench; coverage 90%; mutants 85% and 70% | lane 30 of 30 and 20 of 20 mutants; chip bench 18 of 18, 99.30% lines, 98.05% branches, 29 of 30 and 17 of 20 mutants, the four survivors proved (`make mutant-proofs`) | fn_lane_fc, function_ptr_m1, proofs_free | 101a48b, 0055fab, 5de82d9 |
+| Four-state reset | no control output unknown | 206 ports over 1,199 cycles, none unknown | `scripts/four_state.sh` in clean_1 | a24035c |
+| Flat timing, both levels | setup and hold met | setup +0.041 ns, hold +0.037 ns, FLAT PASS | final_c | d8a3dd9 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks); chip SIGNOFF OPEN, 29 checks pass, routing:top_layer open | clean_1 | a24035c |
+| `make signoff` from a clean checkout | one invocation, both levels, every own check, within five hours | about 7.5 h in two invocations, 13 of 14 steps, the 14th passed alone after a fix | clean_1, clean_1b | a24035c |
+| CI | 20 minutes aimed at, 180 at most | 20 min 54 s, 14 of 14 steps | ci_fast_1 | 4e523e6 |
 
 Runs are listed in `runs/README.rst`, with a record of each.
 
@@ -68,6 +83,9 @@ The `signoff` command judges every level. These scripts check what it does not, 
 | `tests/mutants/check.py` | each surviving mutant of the chip's mutant run proved by induction to change no output of its unit |
 | `tests/mutants/line_bound.py` | the cluster unit's hold line bound of 32 entries, proved of the chip from reset by induction |
 | `scripts/antenna_strict.sh` | the chip's GDS under a stricter copy of the kit's antenna deck, made at run time, in which a diode counts only from the layer that joins it; a ratio up to 220 against a limit of 200 may stand |
+| `scripts/bonding_list.tcl` | the bonding list from the routed die, every pad matched one to one with its bond pad, 61 pads |
+| `scripts/bus_plan.py` | the bus plan's tables from the final database and the sign-off SPEF, every bus found by its pins and every bit routed |
+| `scripts/correlate_timing.py` | the flow's stage timing against sign-off's on the worst endpoints of the same database (a record, not a check) |
 
 ## Layout of the repository
 
@@ -78,9 +96,9 @@ The `signoff` command judges every level. These scripts check what it does not, 
 | `tests/` | unit tests of the lane, link and core units, the latency bench, test inputs in `tests/cases/` |
 | `flow/` | constraints and the flow of each level (`lane.mk`, `chip.mk` and their stage scripts) |
 | `signoff/` | sign-off configuration of each level, the locked limits, and the open items |
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), review table, integration notes |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), review table, bus plan, integration notes |
 | `runs/` | run table, run records and layout pictures |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the hand-off's generators |
 
 ## Tools
 
@@ -93,7 +111,9 @@ The project needs the tools installed on the IHP SG13G2 design machine: `signoff
 | `make test` | the CI set: unit tests, latency, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow to placement, `signoff run --early` at both levels, the floorplan check, the four-state simulation and the scripts' cases, with the mutant proofs beside them; ends with `N passed, N failed` |
 | `make lane-place`, `make chip-place` | each level's flow to detailed placement; a stage reruns when its inputs' content changes |
 | `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-final`, `make chip-gds` | the later stages of each level; `chip-final` is the timing ECO on the extracted routes (`flow/chip/eco.tcl`, one round a mode), the routing of the nets that its buffers made (`flow/chip/route_opens.tcl`), the routing again of detoured nets on failing paths (`flow/chip/detours.tcl`), the mend stage for design-rule misses, weak drivers on failing paths and slow leaf clock nets, routed along the guides of a global route of every net (`flow/chip/mend.tcl`, `flow/chip/mend_route.tcl`), a hold round after it (`flow/chip/mend_hold.tcl`), the trim and rules stages (`flow/chip/trim.tcl`, `flow/chip/rules.tcl`) and the crossing-hold stage (`flow/chip/crossing_hold.tcl`) |
-| `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, the lane's beside the chip's build, then the own checks on the final layouts; the chip's stages from synthesis to detailed routing take 2 h 43 min and its post-route stages about three hours more (chip_route_t, chip_ecof_t, chip_final_t, chip_cross_t), so a run from a clean checkout takes about seven and a half hours (run clean_1) |
+| `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, the lane's beside the chip's build, then the own checks and their self-tests on the final layouts, and `make handoff` at the end; run clean_1 took about seven and a half hours from a clean checkout with the flow of a24035c |
+| `make handoff` | `build/handoff/` from the signed-off databases: GDS, LEF and Liberty of both levels, routed netlists, SPEF of each corner, the SDC of each mode, the bonding list, the bus plan's tables and a manifest (`runs/handoff.rst`) |
+| `make CHIP_BUILD=build/tully_ptr_regions CHIP_REGIONS=1 chip-groute` | the placement variant with the receive FIFOs in a region (`runs/chip_regions.rst`) |
 | `bash tb/run.sh` | the twelve bench runs outside `signoff` |
 | `make latency` | the per-lane latency bench |
 | `make mutant-proofs` | the proofs of the chip's surviving mutants and of the hold line bound, with their self-tests (`tests/mutants/README.rst`) |
