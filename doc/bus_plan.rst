@@ -33,7 +33,7 @@ Long buses
      - word assembly register
      - FIFO entry registers
      - ``rx_a_clk``, ``rx_b_clk``
-     - the receiver stays near its pads on the west edge, while the FIFO is read by the hit scheduler in the middle band (see below)
+     - the receiver and its FIFO stay near their pads on the west edge, while the FIFO is read by the hit scheduler in the middle band (see below)
    * - Cluster unit to output queue
      - cluster unit output register
      - output queue write register
@@ -45,7 +45,7 @@ Long buses
      - ``tx_clk``
      - the read register sits beside the SRAMs, and the transmitter's byte registers sit beside their pads in the east channel
 
-A receive FIFO can sit beside its receiver or beside the hit scheduler, and one of its two sides is long either way. In run bus_plan_1 each FIFO sits beside its receiver, so the bus from the receiver is short and the FIFO's read side to the scheduler and the calibration unit is long. The planned floorplan moves the FIFOs nearer the scheduler, which turns this around.
+A receive FIFO can sit beside its receiver or beside the hit scheduler, and one of its two sides is long either way. Each FIFO sits beside its receiver, so the bus from the receiver is short and the FIFO's read side to the scheduler and the calibration unit is long. A placement that held the FIFOs beside the scheduler was slower at global route (tully-ptr specification, section Floorplan).
 
 A few bits of the RTL ports carry no wire and are left out of the buses. The cluster unit drops position bit 0 of every result (``res_data[24]`` of a lane), nothing reads bits 9 to 0 of an end-B word after its FIFO, so FIFO B keeps no entries for them, and the top two bits of a cluster word are constant and have no register. Synthesis merged the configuration unit's ``cal_addr[7]`` with ``ans_data[39]``, which holds the same address bit for the answer word, so that register drives address bit 5 of both calibration SRAMs.
 

@@ -848,14 +848,14 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - chip_regions.rst
    * - fb_1
      - tully_ptr
-     - global route of the recipe: platform Liberty, ports on Metal5, antenna repair with 30% margin, free placement; 4.83 m of route
-     - -0.849
-     - -9.84
-     - +0.062 (slow)
+     - detailed route of the recipe: platform Liberty, ports on Metal5, antenna repair with 30% margin, free placement; global route -0.849 ns (TNS -9.84, no overflow), detailed route clean in 79 minutes with three antenna rounds
+     - -0.674
+     - -6.78
+     - -0.107
      - 0
-     - not run
+     - 0 (router)
      - not recorded
-     - chip_regions.rst
+     - chip_route_fb.rst
    * - fb_lane_1
      - tully_lane
      - the lane rebuilt with the platform Liberty and ``signoff run`` at three jobs beside the chip's route; every check that had finished at this commit passed
