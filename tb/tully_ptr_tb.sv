@@ -9,7 +9,7 @@ module tully_ptr_tb;
   real tx_phase;
 
   logic       clk;
-  logic       rst_n;
+  logic       rst_n = 1'b1;
   logic       frame_sync;
   logic       test_mode;
   logic       scan_en;
@@ -608,18 +608,14 @@ module tully_ptr_tb;
 
   // reset
 
-  // rst_n falls once with test_mode high and before the first clock edge, so that every asynchronous
-  // reset sees the edge straight from the pin. A two-state simulator resets an edge-triggered register
-  // only on that edge or on a clock edge, and a register behind a closed clock gate gets neither.
+  // rst_n falls at time zero with the clocks running, as on a board. It is declared high, so that the
+  // fall is an edge in a two-state simulator. From a random start such a simulator can still leave a
+  // register behind a closed clock gate unreset, because the core reset synchronizer may start at 0 and
+  // send no edge, so the bench needs a start of zeros or a time-zero evaluation of every flip-flop.
   task automatic power_on_reset();
-    rst_n = 1'b1;
-    test_mode = 1'b1;
-    tx_lenient = 1;
-    #1.0;
     rst_n = 1'b0;
-    #1.0;
-    test_mode = clocks_follow_core;
-    #148.0;
+    tx_lenient = 1;
+    #150.0;
     if (tx_frame !== 1'b0 || tx_data !== 8'h00)
       fail("tx_frame or tx_data not low during reset");
     if (status !== 2'b00)
