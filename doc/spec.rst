@@ -31,11 +31,11 @@ Units
    * - Receiver (2)
      - ``rx_link``
      - chip
-     - pad capture, word framing, FIFO write side, drop and framing events
+     - pad capture, word framing, the word and strobe of the FIFO's write port, drop and framing events
    * - Receive FIFO (2)
      - ``word_fifo``
      - chip
-     - 8 x 48 asynchronous FIFO with Gray pointers
+     - 8 x 48 asynchronous FIFO, its entries, Gray pointers and their synchronizers
    * - Hit scheduler
      - ``hit_scheduler``
      - chip
@@ -69,7 +69,7 @@ Units
      - both
      - the only instances of SRAM macros, clock gates, clock muxes and synchronizer flops
 
-The number of lanes is the sizing parameter, and this design has four. The first estimate is 5,000 cells per lane and 11,000 at the chip level, about 31,000 in all. The count of every synthesis is recorded in runs/.
+The number of lanes is the sizing parameter, and this design has four. The planned size is the synthesized one, 8,772 cells per lane and 27,932 at the chip level, 63,020 in all (runs lane_place_2 and chip_place_2). The count of every synthesis is recorded in runs/.
 
 Memories
 --------
@@ -451,14 +451,14 @@ Ports and pads
      - 61
      -
 
-Each edge has one ``VDD`` and ``VSS`` pair and one ``IOVDD`` and ``IOVSS`` pair, and the south edge has a second I/O pair. A pad is 80 um wide, so the 24 pads of the west edge take 1,920 um beside the 2,250 um core height and no edge is pad-limited. Receive data is valid from 3.0 ns before to 2.0 ns after its forwarded edge at the pad, which gives input delays of 2.0 to 7.0 ns against the pin. Transmit data is valid from 3.5 ns before to 2.0 ns after the rising edge of ``tx_clk_out`` at its pad into a 10 pF board load.
+Each edge has one ``VDD`` and ``VSS`` pair and one ``IOVDD`` and ``IOVSS`` pair, and the south edge has a second I/O pair. A pad is 80 um wide, so the 24 pads of the west edge take 1,920 um beside a core about 2,590 um tall, and no edge is pad-limited. Receive data is valid from 3.0 ns before to 2.0 ns after its forwarded edge at the pad, which gives input delays of 2.0 to 7.0 ns against the pin. Transmit data is valid from 3.5 ns before to 2.0 ns after the rising edge of ``tx_clk_out`` at its pad into a 10 pF board load.
 
 Floorplan
 ---------
 
-The core is 1.5 times as tall as wide and is sized for 53% utilization, counting every standard cell of both levels and all twelve SRAMs over the core area. The SRAMs take 1.11 mm2. At about 20 um2 per cell, the 31,000 estimated cells take 0.63 mm2, so the core needs about 3.3 mm2. The first estimate is 1,500 x 2,250 um (3.375 mm2). The exact outline is fixed at RTL freeze from the freeze netlist, and the bands below scale with it. It counts the chip's synthesized cells once its flip-flops have their scan twins, and each lane's cells as routed, since a lane enters the chip as a hardened block. At freeze that gave a core of 1,717.92 x 2,577.96 um and a die of 2,538.72 x 3,402.00 um (``scripts/outline.py``), and after the changes below 1,723.68 x 2,585.52 um and 2,544.48 x 3,409.56 um. The synthesized netlists alone, without scan and the lanes' tree and repair cells, would give 1,621.44 x 2,434.32 um.
+The core is 1.5 times as tall as wide and is sized for 53% utilization, counting every standard cell of both levels and all twelve SRAMs over the core area. The SRAMs take 1.11 mm2. At about 20 um2 per cell, the 63,020 planned cells take 1.26 mm2, so the core needs about (1.11 + 1.26) / 0.53 = 4.5 mm2, or about 1,730 x 2,590 um. The exact outline is fixed at RTL freeze from the freeze netlist. It counts the chip's synthesized cells once its flip-flops have their scan twins, and each lane's cells as routed, since a lane enters the chip as a hardened block. At freeze that gave a core of 1,717.92 x 2,577.96 um and a die of 2,538.72 x 3,402.00 um (``scripts/outline.py``), and after the changes below 1,723.68 x 2,585.52 um and 2,544.48 x 3,409.56 um. The synthesized netlists alone, without scan and the lanes' tree and repair cells, would give 1,621.44 x 2,434.32 um.
 
-The bands run from south to north. The west part of every band is the spine column, 300 um wide, and the east part ends 40 um short of the east core edge.
+The bands run from south to north. They are given below for 1,500 x 2,250 um, the smallest core that holds them. In a larger core the lane blocks keep their size, the spine column takes the added width, and the south, middle and north bands share the added height as 280 to 230 to 60. The west part of every band is the spine column, 300 um wide, and the east part ends 40 um short of the east core edge.
 
 .. list-table::
    :header-rows: 1
@@ -496,11 +496,19 @@ The bands run from south to north. The west part of every band is the spine colu
      - reset synchronizers and test control near the north pads
      -
 
-A lane block is 1,500 - 300 - 40 = 1,160 um wide and 420 um tall. Its queue SRAMs sit at its east end, queue A on top in R0 with its pins facing down and queue B at the bottom in MX with its pins facing up. The 146 um channel between them gives 2 x 136.97 + 146 = 420 um. The lane logic fills the west part (457 x 420 um) and the channel (703 x 146 um), about 0.29 mm2, which the estimated 5,000 lane cells fill to about 35%. Every block is placed in R0, so adjacent lanes meet at SRAM edges without pins. The utilization and congestion of the placed lane are recorded in runs/.
+A lane block is 1,500 - 300 - 40 = 1,160 um wide and 420 um tall. Its queue SRAMs sit at its east end, queue A on top in R0 with its pins facing down and queue B at the bottom in MX with its pins facing up. The 146 um channel between them gives 2 x 136.97 + 146 = 420 um. The lane logic fills the west part (457 x 420 um) and the channel (703 x 146 um), about 0.29 mm2, which the 8,772 planned lane cells fill to about 60%. Every block is placed in R0, so adjacent lanes meet at SRAM edges without pins. The utilization and congestion of the placed lane are recorded in runs/.
 
 The SRAMs block Metal1 to Metal4, and their pins are on Metal2 along one long edge. They are placed in R0 or MX only, so the pins face the logic that they serve. Metal2 and Metal4 are the vertical layers, so no north-south route crosses an SRAM, and east-west routes may cross one on Metal5 between the power straps. The spine column is kept clear of SRAMs from south to north and carries both corrected-hit buses, the configuration inputs and the four result buses. Each half of the chip needs about 280 of these wires (126 for the hit buses, 33 for configuration, 114 for two result buses and 6 event pulses), about a fifth of the 1,250 vertical tracks on Metal2 and Metal4 across 300 um. The 40 um east channel carries the east pads' connections to the south and middle bands.
 
 Macro placement is a script that finds the macros by query and derives each position from these bands.
+
+The standard cells are placed freely, apart from the soft blockage over the east channel. Two placements with regions were tried against the two worst groups of setup paths (``runs/chip_regions.rst``) and are not part of the plan. One was slower at global route than free placement, and the global placer could not fit the other.
+
+The first held the receive FIFOs. The hit path takes a hit out of a receive FIFO. In one core cycle the scheduler decides whether the hit may go and pops the FIFO, and the calibration unit loads the FIFO's head word. A FIFO placed freely stays beside its receiver at the west pads, about 1.1 mm from the scheduler, so this loop crosses that distance twice. Held west of the calibration SRAMs in the middle band, with each receiver held by its own pads, the FIFOs left only their write ports crossing from the pads on the link clock's 10 ns, and the take loop dropped out of the worst paths. The link clock trees then reached the middle band, the route grew by 12% (5.40 m against 4.83 m), and the cluster unit's paths in the spine column read -1.76 ns at global route against -0.85 ns for free placement (trials fp_3 and fb_1). Holding the scheduler, the calibration logic and the configuration unit with the FIFOs crowded the calibration logic and made its walk multiply the worst path, -2.29 ns at global route (trial fp_2).
+
+The second held the cluster unit. It is the largest unit of the chip level, 20,947 of 32,345 cells and 0.35 mm2 of cell area, and fills two thirds of the spine column west of the lanes by itself. Held at 70% it would take 1.13 mm of the column's height, against the 1.45 mm over which the placer spreads it (the tenth to the ninetieth percentile of its cells), and the global placer refused that region once the cells' placement padding was counted (114%, trial pv8).
+
+``flow/chip/regions.tcl`` keeps the first variant, which ``CHIP_REGIONS=1`` turns on. Because the chip is synthesized flat, only registers keep their unit in their names, so the script gives every other cell the unit of the registers that its nets of at most 24 pins reach, in up to 12 steps, and leaves a cell that reaches two units with neither.
 
 Power
 -----

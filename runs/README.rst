@@ -937,5 +937,45 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - late_stages_shared.rst
+   * - cell_counts_1
+     - both
+     - ``scripts/cell_counts.tcl`` on clean_1's final databases: lane 11,048 placed cells without fill, chip level 43,276, 87,468 in all
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - cell_counts.rst
+   * - bench_lane_1, bench_ptr_1
+     - both
+     - ``signoff --only lock,design,bench`` with the board-like reset: lane 15 of 15, chip 18 of 18, sustained_mhits 16.667
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (weaknesses)
+   * - coverage_lane_1, coverage_ptr_1
+     - both
+     - ``signoff --only lock,design,coverage`` with the board-like reset: lane 100% lines, 98.519% branches; chip 99.295% and 98.054%; missed lines as before
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (weaknesses)
+   * - tb_run_1, latency_1, four_state_1
+     - tully_ptr
+     - ``bash tb/run.sh`` 12 of 12, ``make latency`` 10 cycles in every lane, four-state 206 ports none unknown, all with the board-like reset
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (weaknesses)
 
 Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_cross_t). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

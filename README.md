@@ -12,7 +12,7 @@ The design is **not signed off**, and release 1.0 is not declared.
 
 - The lane `tully_lane` is signed off: SIGNOFF PASS, 28 checks (runs lane_full_5 to lane_full_7 and clean_1, `runs/signoff.csv`).
 - The chip's last whole sign-off, clean_1 (equal to ptr_full_c), ends SIGNOFF OPEN. 29 checks pass, and routing:top_layer is open in `signoff/pending`, because its database has the 43 signal ports on the bond pads' TopMetal2. The floorplan now puts them on the pad cells' Metal5 terminal shapes, and that database with its ports so moved passes routing and LVS (trial m5_1, `runs/port_pins.rst`).
-- clean_1's databases come from the flow of commit a24035c. The flow has changed since, so they are no longer what `make signoff` rebuilds: both levels now read the standard-cell Liberty that sign-off reads (with it the flow's timing of clean_1's database equals sign-off's on the 100 worst paths, run corr_1), the signal ports are on Metal5, and the global route repairs antennas with 30% of margin. With this flow the chip has been built through global route (run fb_1, -0.849 ns at the slow corner, no overflow) and its first detailed route. The lane with this Liberty passes every check of its sign-off run that had finished at this commit (run fb_lane_1).
+- clean_1's databases come from the flow of commit a24035c. The flow has changed since, so they are no longer what `make signoff` rebuilds: both levels now read the standard-cell Liberty that sign-off reads (with it the flow's timing of clean_1's database equals sign-off's on the 100 worst paths, run corr_1), the signal ports are on Metal5, and the global route repairs antennas with 30% of margin. With this flow the chip has been built through detailed routing (run fb_1, `runs/chip_route_fb.rst`): -0.849 ns of setup at global route with no overflow, and after a clean detailed route of 79 minutes (136 in clean_1) -0.674 ns of setup and -0.107 ns of hold, where clean_1's recipe read -1.847 ns at that stage. The lane with this Liberty passes every check of its sign-off run that had finished at this commit (run fb_lane_1).
 - Placement regions for the receive FIFOs and the cluster unit were tried and not adopted (`runs/chip_regions.rst`, review in `doc/design_review.rst`).
 - CI runs in 21 minutes (run ci_fast_1, `runs/ci_time.rst`). `make handoff` builds the hand-off views from the signed-off databases (run handoff_4, `runs/handoff.rst`).
 
@@ -29,6 +29,7 @@ Known weaknesses:
 - The rules stage judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift. The skew's delay cells in front of clock pins are judged by sign-off only as ordinary cells.
 - The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column, which the detour stage mends only on failing setup paths.
 - The chip SDC sets no fanout limit, which the ECO sets for itself. A trial that set it and barred the smallest buffers from placement was worse at global route (run chip_fan_t).
+- The bench applies reset as a board does: rst_n falls at time zero with every clock running, and test_mode and scan_en stay low in every func run (only the test named test_mode raises test_mode). Every run starts its registers at 0 and passes at both levels (bench_lane_1, bench_ptr_1, tb_run_1, latency_1, four_state_1). Started from random register values in Verilator, the plain reset fails in 2 of 30 starts, because the core reset synchronizer's output flop can start at 0, so the core reset gives no edge and lane 0's clock gate stays closed through reset; no board-side sequence tried (a longer reset, two pulses, a later fall) fixes that. Gate-level simulation has not run with this reset yet.
 - The bus plan's tables (`doc/bus_plan.rst`) and the bonding list in `runs/` are those of clean_1's databases. The tables report neither slew nor coupling, nor mode shift.
 - The chip's timing models in the hand-off carry no arc from `tx_clk` to `tx_clk_out`, because the forwarded clock is a generated clock on that port (`runs/handoff.rst`).
 
