@@ -858,14 +858,14 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - chip_route_fb.rst
    * - fb_lane_1
      - tully_lane
-     - the lane rebuilt with the platform Liberty and ``signoff run`` at three jobs beside the chip's route; every check that had finished at this commit passed
-     - see record
-     - see record
-     - see record
+     - the lane rebuilt with the platform Liberty, whole ``signoff run`` at three jobs without ``--record``: 28 checks pass, and record fails only because setup slack moved from +0.3054 to +0.1282 ns (bench of commit 910e703, with the old reset step)
+     - +0.128
      - 0
-     - see record
-     - not recorded
-     - chip_regions.rst
+     - +0.028
+     - 0
+     - pass
+     - 172,400
+     - chip_route_fb.rst
    * - handoff_4
      - both
      - ``make handoff`` on clean_1's databases: 53 files and a manifest

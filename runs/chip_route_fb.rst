@@ -19,4 +19,6 @@ The worst setup paths after the detailed route are the cluster unit's: ``window_
 
 The detailed route took 79 minutes against 136 in clean_1. Its first pass ended clean after 55 minutes. The antenna rounds then found 161, 9 and 2 nets over the limit, and each round routed again, so the margin at global route did not spare them. The database has 1,401 antenna diodes (clean_1: 1,396).
 
+The lane was rebuilt with the same Liberty in that clone and its whole sign-off run at three jobs, without ``--record`` (run fb_lane_1, 7,353 s beside the chip's build): 28 checks pass, drc, LVS, gatesim (24 of 24), bench, coverage and mutants among them. The only failing check is record, since setup slack moved from the recorded +0.3054 ns to +0.1282 ns (hold +0.0284 ns). With the kit's Liberty the lane's flow had optimized against slower cells than sign-off times, and now it stops at sign-off's own figure. Its bench was the one of commit 910e703, with the old reset step. ``make signoff`` runs the lane's sign-off with ``--record``, which will take the new figures into ``runs/signoff.csv``.
+
 The post-route chain (``make chip-final``) was started on this database; its result is not part of this record.

@@ -12,7 +12,7 @@ The design is **not signed off**, and release 1.0 is not declared.
 
 - The lane `tully_lane` is signed off: SIGNOFF PASS, 28 checks (runs lane_full_5 to lane_full_7 and clean_1, `runs/signoff.csv`).
 - The chip's last whole sign-off, clean_1 (equal to ptr_full_c), ends SIGNOFF OPEN. 29 checks pass, and routing:top_layer is open in `signoff/pending`, because its database has the 43 signal ports on the bond pads' TopMetal2. The floorplan now puts them on the pad cells' Metal5 terminal shapes, and that database with its ports so moved passes routing and LVS (trial m5_1, `runs/port_pins.rst`).
-- clean_1's databases come from the flow of commit a24035c. The flow has changed since, so they are no longer what `make signoff` rebuilds: both levels now read the standard-cell Liberty that sign-off reads (with it the flow's timing of clean_1's database equals sign-off's on the 100 worst paths, run corr_1), the signal ports are on Metal5, and the global route repairs antennas with 30% of margin. With this flow the chip has been built through detailed routing (run fb_1, `runs/chip_route_fb.rst`): -0.849 ns of setup at global route with no overflow, and after a clean detailed route of 79 minutes (136 in clean_1) -0.674 ns of setup and -0.107 ns of hold, where clean_1's recipe read -1.847 ns at that stage. The lane with this Liberty passes every check of its sign-off run that had finished at this commit (run fb_lane_1).
+- clean_1's databases come from the flow of commit a24035c. The flow has changed since, so they are no longer what `make signoff` rebuilds: both levels now read the standard-cell Liberty that sign-off reads (with it the flow's timing of clean_1's database equals sign-off's on the 100 worst paths, run corr_1), the signal ports are on Metal5, and the global route repairs antennas with 30% of margin. With this flow the chip has been built through detailed routing (run fb_1, `runs/chip_route_fb.rst`): -0.849 ns of setup at global route with no overflow, and after a clean detailed route of 79 minutes (136 in clean_1) -0.674 ns of setup and -0.107 ns of hold, where clean_1's recipe read -1.847 ns at that stage. The lane rebuilt with this Liberty passes 28 checks of its whole sign-off, and only record fails, because setup slack moved from +0.305 to +0.128 ns (run fb_lane_1).
 - Placement regions for the receive FIFOs and the cluster unit were tried and not adopted (`runs/chip_regions.rst`, review in `doc/design_review.rst`).
 - CI runs in 21 minutes (run ci_fast_1, `runs/ci_time.rst`). `make handoff` builds the hand-off views from the signed-off databases (run handoff_4, `runs/handoff.rst`).
 
