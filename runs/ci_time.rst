@@ -105,3 +105,5 @@ Not checked
 - The clone of ci_fast_1 had no project lock beside it, so every sign-off step reported lock N/A, as ci_check did. The clones of fp_j6, fl_j9 and chain_1 did have it. There, the committed ``signoff/tully_ptr.limits.toml`` differs from the locked copy, so lock failed in all four sign-off steps. CI beside the lock fails on this until the locked file is committed.
 - The last change to ``scripts/steps.sh``, which takes the wall time from the step's own time file, came after ci_fast_1. In that run the table gave mutant_proofs 1,254 s, the time to its join, while its time file gives 767 s. The change was tried on small cases only (passing, failing and unknown background steps).
 - The alone times of the foreground steps (chain_1) were taken on six pinned cores next to fl_j9, so they are slower than in ci_fast_1, lane_place most of all.
+
+Run ci_final_1 repeated the check on commit 7144e13, which carries the board-like reset of the bench and the flow changes of this pass, in a fresh clone beside the lock with an empty HOME, while the chip's ECO ran at low priority and two gate-level simulations ran beside it (load 12 to 16): 14 passed, 0 failed, 22 min 51 s. function_ptr took 1,371 s, function_lane 1,299 s and the mutant proofs 935 s.
