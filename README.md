@@ -18,8 +18,8 @@ The design is **not signed off**, and release 1.0 is not declared.
 
 Open, in the order of the work left:
 
-- The chip of this flow through the post-route stages and sign-off. The post-route chain (ECO rounds, open nets, detours, mend, hold, trim, rules and crossing hold) has not been run on it, so the stages that no longer change anything are not yet known or dropped. The code that the stages repeated is now shared (session set-up, the detailed route with its antenna rounds, fill and writing, buffers beside drivers, net spans, the branch hold walk and delay-cell chains), and every refactored stage but the ECO's wrote the same database as before (runs eq_1 and eq_2, `runs/late_stages_shared.rst`).
-- Setup margin: +0.041 ns at the last sign-off, carried by the rules stage's useful skew. The worst paths of this flow at global route are the calibration unit's walk multiply and the cluster unit's ghost logic.
+- The chip of this flow through the post-route stages and sign-off. The post-route chain (ECO rounds, open nets, detours, mend, hold, trim, rules and crossing hold) was started on fb_1's routed database and had not finished at this commit, so the stages that no longer change anything are not yet known or dropped. The code that the stages repeated is now shared (session set-up, the detailed route with its antenna rounds, fill and writing, buffers beside drivers, net spans, the branch hold walk and delay-cell chains), and every refactored stage but the ECO's wrote the same database as before (runs eq_1 and eq_2, `runs/late_stages_shared.rst`).
+- Setup margin: +0.041 ns at the last sign-off, carried by the rules stage's useful skew. The worst paths of this flow after the detailed route are the cluster unit's (`window_low` to `q_seed_ghost`, -0.674 ns, run fb_1).
 - `make signoff` from a clean checkout in one invocation within five hours. clean_1 took about 7.5 h in two invocations. In run fb_1 the first detailed route ended clean in 55 minutes (78 in clean_1), but the antenna repair at global route, now with 30% of margin, still left 161 nets over the limit, so the second detailed route after the antenna round remains (51 minutes in clean_1); the detailed route's tail still runs on a few workers.
 - `signoff run --release` has not been run at either level.
 
