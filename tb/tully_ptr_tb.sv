@@ -609,13 +609,23 @@ module tully_ptr_tb;
   // reset
 
   // rst_n falls at time zero with the clocks running, as on a board. It is declared high, so that the
-  // fall is an edge in a two-state simulator. From a random start such a simulator can still leave a
-  // register behind a closed clock gate unreset, because the core reset synchronizer may start at 0 and
-  // send no edge, so the bench needs a start of zeros or a time-zero evaluation of every flip-flop.
+  // fall is an edge in a two-state simulator. From a random start such a simulator can leave the core
+  // reset synchronizer released at 0, so no reset edge reaches a register behind a closed clock gate
+  // (13 of 24 gate-level items failed, run gatesim_ptr_1). Only in a run started from random values
+  // does rst_n fall with test_mode high for 2 ns, so that every asynchronous reset sees the pin's edge.
   task automatic power_on_reset();
-    rst_n = 1'b0;
     tx_lenient = 1;
-    #150.0;
+    if ($test$plusargs("verilator+rand+reset+2")) begin
+      test_mode = 1'b1;
+      #1.0;
+      rst_n = 1'b0;
+      #1.0;
+      test_mode = clocks_follow_core;
+      #148.0;
+    end else begin
+      rst_n = 1'b0;
+      #150.0;
+    end
     if (tx_frame !== 1'b0 || tx_data !== 8'h00)
       fail("tx_frame or tx_data not low during reset");
     if (status !== 2'b00)

@@ -29,7 +29,7 @@ Known weaknesses:
 - The rules stage judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift. The skew's delay cells in front of clock pins are judged by sign-off only as ordinary cells.
 - The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column, which the detour stage mends only on failing setup paths.
 - The chip SDC sets no fanout limit, which the ECO sets for itself. A trial that set it and barred the smallest buffers from placement was worse at global route (run chip_fan_t).
-- The bench applies reset as a board does: rst_n falls at time zero with every clock running, and test_mode and scan_en stay low in every func run (only the test named test_mode raises test_mode). Every run starts its registers at 0 and passes at both levels (bench_lane_1, bench_ptr_1, tb_run_1, latency_1, four_state_1). Started from random register values in Verilator, the plain reset fails in 2 of 30 starts, because the core reset synchronizer's output flop can start at 0, so the core reset gives no edge and lane 0's clock gate stays closed through reset; no board-side sequence tried (a longer reset, two pulses, a later fall) fixes that. Gate-level simulation has not run with this reset yet.
+- The bench applies reset as a board does: rst_n falls at time zero with every clock running, and test_mode and scan_en stay low in every func run (only the test named test_mode raises test_mode). Every run that starts its registers at 0 passes at both levels (bench_lane_1, bench_ptr_1, tb_run_1, latency_1, four_state_1, ci_final_1), and the lane's gate-level runs pass from random starts too (gatesim_lane_1, 24 of 24). The chip's gate-level runs from random starts did not (gatesim_ptr_1, 11 of 24 items): a two-state simulator can start the core reset synchronizer released at 0, so no reset edge reaches the registers behind a closed clock gate, and no board-side sequence tried (a longer reset, two pulses, a later fall) fixes that. So in a run started from random values (Verilator's `+verilator+rand+reset+2`), and only there, the bench still raises test_mode for 2 ns at power-on. With that the chip's gate-level runs pass 24 of 24 (gatesim_ptr_2).
 - The bus plan's tables (`doc/bus_plan.rst`) and the bonding list in `runs/` are those of clean_1's databases. The tables report neither slew nor coupling, nor mode shift.
 - The chip's timing models in the hand-off carry no arc from `tx_clk` to `tx_clk_out`, because the forwarded clock is a generated clock on that port (`runs/handoff.rst`).
 
