@@ -1017,5 +1017,15 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - README (weaknesses)
+   * - ci_final_2
+     - both
+     - ``bash .ci/run`` on commit 254bfa3 in a fresh clone beside the lock, empty HOME, beside the chip's ECO at low priority: 14 passed, 0 failed, 21 min 10 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ci_time.rst
 
 Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_cross_t). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

@@ -107,3 +107,5 @@ Not checked
 - The alone times of the foreground steps (chain_1) were taken on six pinned cores next to fl_j9, so they are slower than in ci_fast_1, lane_place most of all.
 
 Run ci_final_1 repeated the check on commit 7144e13, which carries the board-like reset of the bench and the flow changes of this pass, in a fresh clone beside the lock with an empty HOME, while the chip's ECO ran at low priority and two gate-level simulations ran beside it (load 12 to 16): 14 passed, 0 failed, 22 min 51 s. function_ptr took 1,371 s, function_lane 1,299 s and the mutant proofs 935 s.
+
+Run ci_final_2 repeated it once more on commit 254bfa3, after the bench's last change, in the same way with the chip's ECO at low priority beside it (load about 8 to 10 at the start): 14 passed, 0 failed, 21 min 10 s.

@@ -62,7 +62,7 @@ Every target of the tully-ptr specification against its measured figure. The com
 | Flat timing, both levels | setup and hold met | setup +0.041 ns, hold +0.037 ns, FLAT PASS | final_c | d8a3dd9 |
 | Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks); chip SIGNOFF OPEN, 29 checks pass, routing:top_layer open | clean_1 | a24035c |
 | `make signoff` from a clean checkout | one invocation, both levels, every own check, within five hours | about 7.5 h in two invocations, 13 of 14 steps, the 14th passed alone after a fix | clean_1, clean_1b | a24035c |
-| CI | 20 minutes aimed at, 180 at most | 20 min 54 s, 14 of 14 steps; 22 min 51 s on a loaded machine | ci_fast_1, ci_final_1 | 4e523e6, 7144e13 |
+| CI | 20 minutes aimed at, 180 at most | 20 min 54 s, 14 of 14 steps; 22 min 51 s and 21 min 10 s on a loaded machine | ci_fast_1, ci_final_1, ci_final_2 | 4e523e6, 7144e13, 254bfa3 |
 
 Runs are listed in `runs/README.rst`, with a record of each.
 
