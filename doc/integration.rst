@@ -78,7 +78,7 @@ Configuration
 
 Every configuration word carries the CRC-8 check field of tully-ptr interface, section Word formats, and a tag that comes back in its answer. Answers arrive in packet order on the output link, mixed with cluster words. A packet that gets no answer was dropped at a full FIFO or failed its check, and ``DROP_OTHER`` or ``BAD_CHECK`` counts it.
 
-A pair uses the propagation scale and ghost threshold of the end whose hit completes it. Write the scale and ghost fields of a strip with equal values at both ends. Between the two writes of a change, pairs of that strip may use either value, so changes are best made between runs. ``MARGIN`` must cover the largest amount by which a hit can arrive behind a hit of either end with a later timestamp.
+A pair uses the propagation scale and ghost threshold of the end whose hit completes it. Write the scale and ghost fields of a strip with equal values at both ends. Between the two writes of a change, pairs of that strip may use either value, so changes are best made between runs. Set ``MARGIN`` to cover the disorder of the two links at the pads and the spread of the calibration corrections, as tully-ptr interface, section Pairing, gives.
 
 Counters and status
 -------------------

@@ -287,12 +287,14 @@ Hit scheduling
 
 The hit scheduler takes at most one word from each receive FIFO in each core cycle. The strip field selects the lane (strip bits 5:4) and the lane's local strip (bits 3:0). A hit is taken only when all of these hold:
 
-- its lane took no hit in the two previous cycles, and no hit of the other end is taken for the same lane in the same cycle (when both ends want the same lane, the end that lost the last such contest goes first),
+- its lane took no hit in the two previous cycles, and no hit of the other end is taken for the same lane in the same cycle (when both ends want the same lane, the hit with the earlier timestamp goes first, and at equal timestamps the end that lost the last such contest),
 - the output queue and the cluster hold line have room for every result that may follow from the hits already taken,
-- no frame flush or link reset is in progress for its end, and
-- for end A, no configuration word taken earlier is still being carried out.
+- no frame flush or link reset is in progress for its end,
+- for end A, no configuration word taken earlier is still being carried out,
+- the head of the other end's FIFO is not a hit with an earlier timestamp that cannot be taken in the same cycle, and
+- for end B, the head of the end-A FIFO is not a configuration word that waits.
 
-Two hits on one strip may therefore follow each other three cycles apart, in any order of ends. Hits wait only in the receive FIFOs. Once a hit is taken, its result, if any, reaches the cluster unit exactly 10 core cycles later, whichever lane it is in.
+The timestamps are compared as they arrive, before calibration. Of two timestamps half the range apart, neither is earlier. The two ends are therefore taken nearly in time order, whatever holds one of them back, and the times taken from one end never run ahead of an earlier hit that waits at the head of the other. Two hits on one strip may follow each other three cycles apart, in any order of ends. Hits wait only in the receive FIFOs. Once a hit is taken, its result, if any, reaches the cluster unit exactly 10 core cycles later, whichever lane it is in.
 
 Pairing
 -------
@@ -307,7 +309,7 @@ A hit of time T searches the opposite end's queue of its strip. It reads the hea
 
 A hit that forms no pair is pushed onto its own end's queue. A push into a full queue drops that queue's oldest entry and counts it in ``OVERFLOW``. A search that retires both entries it read while the queue held more counts in ``SEARCH_LIMIT``, because a partner behind two such entries is not found.
 
-Between searches, a retire engine in each lane uses the free cycles of each queue's read port to retire head entries that are stale or older than the horizon. The horizon is the latest corrected time seen on either end's bus, less ``WINDOW`` and ``MARGIN``; an entry is older than the horizon when (latest - t(e)) > ``WINDOW`` + ``MARGIN``. The latest time is reloaded without comparison from the next hit on either bus after 4,096 cycles with no hit, or after the lane has been empty. The engine never reads or retires in a strip that has a hit in the lane's pipeline, and a retirement so cancelled is tried again later. ``MARGIN`` must cover the largest amount by which a hit can arrive behind a hit of either end with a later timestamp.
+Between searches, a retire engine in each lane uses the free cycles of each queue's read port to retire head entries that are stale or older than the horizon. The horizon is the latest corrected time seen on either end's bus, less ``WINDOW`` and ``MARGIN``; an entry is older than the horizon when (latest - t(e)) > ``WINDOW`` + ``MARGIN``. The latest time is reloaded without comparison from the next hit on either bus after 4,096 cycles with no hit, or after the lane has been empty. The engine never reads or retires in a strip that has a hit in the lane's pipeline, and a retirement so cancelled is tried again later. ``MARGIN`` covers the disorder of the two links at the pads, the largest amount by which a hit can arrive behind a hit of either end with a later timestamp, together with the spread of the calibration corrections between strips, since the scheduler orders the ends by their raw timestamps.
 
 A pair of an end-A time tA and an end-B time tB gives
 
@@ -358,7 +360,7 @@ Frame synchronization
 Test mode
 ---------
 
-With ``test_mode`` high, each link clock is replaced by ``clk``, every asynchronous reset comes straight from ``rst_n``, and the reset pulses of ``CONTROL`` are blocked. With ``scan_en`` high the clock gates are open and the flip-flops form two scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifting on the rising edge of ``clk``. While ``scan_en`` is low, ``scan_out`` is low.
+With ``test_mode`` high, each link clock is replaced by ``clk``, every asynchronous reset comes straight from ``rst_n``, and the reset pulses of ``CONTROL`` are blocked. With ``scan_en`` high the clock gates are open and the flip-flops form two scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifting on the rising edge of ``clk``. The tester may change ``scan_in`` from 0 to 4 ns after that edge at the pad. While ``scan_en`` is low, ``scan_out`` is low.
 
 Latency and throughput
 ----------------------

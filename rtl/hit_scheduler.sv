@@ -44,9 +44,16 @@ module hit_scheduler (
   logic        other_a;
   logic        other_b;
   logic        stop;
+  logic        ready_a;
+  logic        ready_b;
+  logic [23:0] time_b_minus_a;
+  logic        a_earlier;
+  logic        b_earlier;
+  logic        cfg_wait_a;
   logic        want_a;
   logic        want_b;
   logic        contest;
+  logic        a_wins;
   logic        b_first;
   logic [3:0]  lane_taken;
   logic [3:0]  lane_last_1;
@@ -76,13 +83,31 @@ module hit_scheduler (
 
   // hit takes
   assign stop = frame_edge || flush_wait || cfg_flush || !queue_room || !line_room;
-  assign want_a = hit_a && !stop && !rx_a_reset_req && !cfg_busy && !cal_grant_a
-                  && !lane_last_1[lane_a] && !lane_last_2[lane_a];
-  assign want_b = hit_b && !stop && !rx_b_reset_req && !cal_grant_b
-                  && !lane_last_1[lane_b] && !lane_last_2[lane_b];
+  assign ready_a = hit_a && !stop && !rx_a_reset_req && !cfg_busy && !cal_grant_a
+                   && !lane_last_1[lane_a] && !lane_last_2[lane_a];
+  assign ready_b = hit_b && !stop && !rx_b_reset_req && !cal_grant_b
+                   && !lane_last_1[lane_b] && !lane_last_2[lane_b];
+
+  // time order of the two heads: a difference of two timestamps is a signed 24-bit number; at equal
+  // timestamps, and at a difference of exactly half the range, neither head is earlier
+  assign time_b_minus_a = fifo_b_word[39:16] - fifo_a_word[39:16];
+  assign a_earlier = !time_b_minus_a[23] && (time_b_minus_a != 24'd0);
+  assign b_earlier = time_b_minus_a[23] && (time_b_minus_a != 24'h800000);
+
+  // an end's hit waits while the other head is an earlier hit that is not ready in this cycle, so
+  // that the times taken from one end never run ahead of a hit still waiting in the other FIFO; an
+  // end-B hit also waits while the end-A head is a configuration word that is not taken, since the
+  // hits behind it cannot be seen. Only later hits wait, so the earlier head never waits for them.
+  assign cfg_wait_a = fifo_a_valid && (fifo_a_word[47:46] == 2'b01) && (rx_a_reset_req || cfg_busy);
+  assign want_a = ready_a && !(hit_b && b_earlier && !ready_b);
+  assign want_b = ready_b && !(hit_a && a_earlier && !ready_a) && !cfg_wait_a;
+
+  // same-lane contest: the earlier hit goes first, and at equal times the end that lost the last
+  // contest
   assign contest = want_a && want_b && (lane_a == lane_b);
-  assign hit_a_take = want_a && !(contest && b_first);
-  assign hit_b_take = want_b && !(contest && !b_first);
+  assign a_wins = a_earlier || (!b_earlier && !b_first);
+  assign hit_a_take = want_a && !(contest && !a_wins);
+  assign hit_b_take = want_b && !(contest && a_wins);
 
   // configuration words and reserved types
   assign cfg_word_valid = fifo_a_valid && (fifo_a_word[47:46] == 2'b01)
@@ -120,7 +145,7 @@ module hit_scheduler (
       lane_last_1 <= lane_taken;
       lane_last_2 <= lane_last_1;
       if (contest) begin
-        b_first <= !b_first;
+        b_first <= a_wins;
       end
     end
   end

@@ -93,15 +93,9 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # scan and status budgets
-# in shift the tester changes inputs 10 to 20 ns after the clk edge at the pad
+# the tester changes scan_in 0 to 4 ns after the clk edge at the pad, in every mode
 [[timing.port]]
 name = "scan_in*"
-modes = ["shift"]
-input_ns = [10.0, 20.0]
-
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
 input_ns = [0.0, 4.0]
 
 [[timing.port]]

@@ -116,29 +116,27 @@ if {$mode eq "func"} {
   set_false_path -hold -from [get_clocks tx_clk] -to [get_clocks clk]
 }
 
-# scan ports on clk
-set scan_inputs [get_ports {scan_in[*]}]
+# scan ports on clk: the tester changes scan_in 0 to 4 ns after the clk edge at the pad in every mode,
+# so in shift the hold paths from scan_in to the first flop of each chain, whose clock arrives 3 to 5 ns
+# after the pad, are met by delay cells that the clock-tree stage's shift session puts on them
 set scan_outputs [get_ports {scan_out[*]}]
-set scan_input_min 0.0
-set scan_input_max 4.0
+set_input_delay -clock clk -max 4.0 [get_ports {scan_in[*]}]
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 if {$mode eq "shift"} {
-  # every other port is timed against clk in shift mode, as the link domains run on it
-  set scan_inputs [get_ports {scan_in[*] rx_a_data[*] rx_a_frame rx_b_data[*] rx_b_frame frame_sync tx_stall}]
+  # every other port is timed against clk in shift mode, as the link domains run on it; the tester
+  # changes these inputs 10 to 20 ns after the clk edge at the pad, clear of the capture edge
+  set shift_inputs [get_ports {rx_a_data[*] rx_a_frame rx_b_data[*] rx_b_frame frame_sync tx_stall}]
   set scan_outputs [get_ports {scan_out[*] status[*] tx_data[*] tx_frame}]
-  # the tester changes its inputs 10 to 20 ns after the clk edge at the pad, clear of the capture
-  # edge, which reaches the chains 3 to 5 ns after the pad
-  set scan_input_min 10.0
-  set scan_input_max 20.0
+  set_input_delay -clock clk -max 20.0 $shift_inputs
+  set_input_delay -clock clk -min 10.0 $shift_inputs
   # the clock muxes deselect the link clock inputs in shift, so these delays constrain no path and
-  # give the ports the scan inputs' budget
-  set_input_delay -clock clk -max $scan_input_max [get_ports {rx_a_clk rx_b_clk tx_clk}]
-  set_input_delay -clock clk -min $scan_input_min [get_ports {rx_a_clk rx_b_clk tx_clk}]
+  # give the ports the budget of the other link inputs
+  set_input_delay -clock clk -max 20.0 [get_ports {rx_a_clk rx_b_clk tx_clk}]
+  set_input_delay -clock clk -min 10.0 [get_ports {rx_a_clk rx_b_clk tx_clk}]
   # tx_clk_out forwards clk through the transmit clock mux, a clock path that is not timed as data;
   # the delay gives the port the same budget as the other outputs
   set_output_delay -clock clk -max 4.0 [get_ports tx_clk_out]
   set_output_delay -clock clk -min 0.0 [get_ports tx_clk_out]
 }
-set_input_delay -clock clk -max $scan_input_max $scan_inputs
-set_input_delay -clock clk -min $scan_input_min $scan_inputs
 set_output_delay -clock clk -max 4.0 $scan_outputs
 set_output_delay -clock clk -min 0.0 $scan_outputs

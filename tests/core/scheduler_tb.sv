@@ -172,6 +172,40 @@ module scheduler_tb;
     drain();
     check(take_cycle.size() == 2 && take_cycle[0] == take_cycle[1], "two lanes taken in one cycle");
 
+    // time order: a later head waits while the other end's earlier head is held by lane spacing
+    clear_log();
+    queue_a.push_back(hit(0, 100));
+    queue_a.push_back(hit(1, 200));
+    step(1);
+    queue_b.push_back(hit(16, 300));
+    drain();
+    ok = (take_cycle.size() == 3) && (take_end[0] == 0) && (take_end[1] == 0) && (take_end[2] == 1);
+    ok &= (take_cycle.size() == 3) && (take_cycle[1] - take_cycle[0] == 3) && (take_cycle[2] == take_cycle[1]);
+    check(ok, "a later head of the other end waits for an earlier head held by lane spacing");
+
+    // the same across the timestamp wrap: 0xFFFFF8 is earlier than 0x000010
+    clear_log();
+    queue_b.push_back(hit(2, 24'hFFFFF0));
+    queue_b.push_back(hit(3, 24'hFFFFF8));
+    step(1);
+    queue_a.push_back(hit(20, 24'h000010));
+    drain();
+    ok = (take_cycle.size() == 3) && (take_end[0] == 1) && (take_end[1] == 0) && (take_end[2] == 1);
+    ok &= (take_cycle.size() == 3) && (take_cycle[1] - take_cycle[0] == 3) && (take_cycle[2] == take_cycle[1]);
+    check(ok, "time order across the timestamp wrap");
+
+    // same-lane contest goes to the earlier hit, whichever end lost the last contest
+    clear_log();
+    queue_a.push_back(hit(33, 50));
+    queue_b.push_back(hit(34, 40));
+    drain();
+    check(take_cycle.size() == 2 && take_end[0] == 1, "contest goes to the earlier end B");
+    clear_log();
+    queue_a.push_back(hit(35, 40));
+    queue_b.push_back(hit(36, 50));
+    drain();
+    check(take_cycle.size() == 2 && take_end[0] == 0, "contest goes to the earlier end A");
+
     // four lanes at full rate
     clear_log();
     for (int i = 0; i < 12; i++) begin
@@ -281,13 +315,15 @@ module scheduler_tb;
     queue_a.push_back(hit(4, 0));
     queue_b.push_back(hit(50, 0));
     step(10);
-    check(queue_a.size() == 2 && take_cycle.size() == 1 && take_end[0] == 1, "end A waits while configuration is busy");
+    check(queue_a.size() == 2 && queue_b.size() == 1 && take_cycle.size() == 0,
+          "both ends wait while an end-A configuration word waits");
     cfg_busy = 1'b0;
     @(posedge clk);
     #1;
     cfg_busy = 1'b1;
     step(10);
     check(config_count == 1 && queue_a.size() == 1, "configuration word taken, hits behind it wait");
+    check(take_cycle.size() == 1 && take_end[0] == 1, "end B goes on when the end-A head is a hit no earlier");
     cfg_busy = 1'b0;
     drain();
 
