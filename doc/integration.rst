@@ -47,7 +47,7 @@ Clocks and reset
    * - ``rx_a_clk``, ``rx_b_clk``
      - 100 MHz at most, forwarded by the TDC chip with its data. Jitter must fit in 0.30 ns.
    * - ``tx_clk``
-     - 100 MHz at most, from the DAQ. Jitter must fit in 0.30 ns. ``tx_clk_out`` returns it inverted.
+     - 100 MHz at most, from the DAQ. ``tx_clk_out`` returns it inverted, and the DAQ samples on its rising edge, which is the falling edge of ``tx_clk``, half a cycle after the launch. The transmit window therefore depends on the high time of ``tx_clk``, and jitter and duty-cycle error must fit in 0.30 ns.
    * - ``rst_n``
      - Asynchronous, active low. Each domain leaves reset two of its own clock cycles after the rising edge, so a link whose clock is stopped stays in reset until its clock runs.
    * - ``frame_sync``
@@ -55,7 +55,7 @@ Clocks and reset
    * - ``test_mode``, ``scan_en``
      - Tied low on the board.
 
-The four clocks need no phase relation to each other.
+The four clocks need no phase relation to each other. A link clock may stop and restart at any time, also inside a word, and its domain goes on where it stopped.
 
 Link timing
 -----------
@@ -68,7 +68,7 @@ Power-up
 --------
 
 1. Apply both supplies with ``rst_n`` low and start ``clk``, ``tx_clk`` and both receive clocks.
-2. Release ``rst_n``. ``status[0]`` rises when the core is out of reset.
+2. Release ``rst_n``. ``status[0]`` rises when the core is out of reset, and shows the core alone. Each link takes bytes from the third rising edge of its own clock after ``rst_n`` rises.
 3. Write over link A every calibration field that hits can reach, for both ends. The calibration memories are not reset, so a hit whose record was never written is corrected with unknown values. All 64 strips of both ends take 512 field writes.
 4. Write ``WINDOW`` and ``MARGIN`` if the reset values (10 ns and 100 ns) do not fit the detector.
 5. Clear any counter that counted during setup, then start the hits. End-A hits may follow the last write on link A at once. End-B hits must wait for the answers to the end-B writes, because their order against link A is free.
@@ -76,7 +76,7 @@ Power-up
 Configuration
 -------------
 
-Every configuration word carries the CRC-8 check field of tully-ptr interface, section Word formats, and a tag that comes back in its answer. Answers arrive in packet order on the output link, mixed with cluster words. A packet that gets no answer was dropped at a full FIFO or failed its check, and ``DROP_OTHER`` or ``BAD_CHECK`` counts it.
+Every configuration word carries the CRC-8 check field of tully-ptr interface, section Word formats, and a tag that comes back in its answer. The chip carries out a register access in 4 core cycles, a calibration write in 5 and a calibration read in 7, and longer while the output queue cannot take the answer. Link A brings a word every 60 ns at most, so at 120 MHz it may carry configuration words back to back without drops. At a slower core clock, such as 40 MHz, the end-A FIFO overflows and ``DROP_OTHER`` counts the words lost. Answers arrive in packet order on the output link, mixed with cluster words. A packet that gets no answer was dropped at a full FIFO or failed its check, and ``DROP_OTHER`` or ``BAD_CHECK`` counts it.
 
 A pair uses the propagation scale and ghost threshold of the end whose hit completes it. Write the scale and ghost fields of a strip with equal values at both ends. Between the two writes of a change, pairs of that strip may use either value, so changes are best made between runs. Set ``MARGIN`` to cover the disorder of the two links at the pads and the spread of the calibration corrections, as tully-ptr interface, section Pairing, gives.
 
@@ -90,7 +90,7 @@ The counters are read with register reads at addresses 0x010 to 0x01A, and the a
 Output stall
 ------------
 
-After ``tx_stall`` rises at the pad, the chip completes the word it is sending and starts at most one more, so the DAQ must take up to 11 more bytes. While stall is held the 512-word output queue fills, the scheduler stops taking hits and the 8-word receive FIFOs fill. Words that then arrive are dropped and counted in ``DROP_HIT_A``, ``DROP_HIT_B`` or ``DROP_OTHER``, and configuration packets among them are not answered. Results already in the hold line are kept together, since its tick pauses while the output is blocked. Entries in the pending queues keep aging, and one that waits longer than two epochs (34 to 68 us) is retired unpaired.
+After ``tx_stall`` rises at the pad, the chip completes the word it is sending and starts at most one more, so the DAQ must take up to 11 more bytes. While stall is held the 512-word output queue fills with cluster words to about 503 words, keeping room for the results of hits already taken and for an answer, and with answers to all 512. The scheduler then stops taking hits and the 8-word receive FIFOs fill. Words that then arrive are dropped and counted in ``DROP_HIT_A``, ``DROP_HIT_B`` or ``DROP_OTHER``, and configuration packets among them are not answered. Results already in the hold line are kept together, since its tick pauses while the output is blocked. Entries in the pending queues keep aging, and one that waits longer than two epochs (34 to 68 us) is retired unpaired.
 
 Hardened lane
 -------------

@@ -118,7 +118,7 @@ The charge of a hit is ToT bits 7:2, a 6-bit number.
    * - 7:0
      - check
 
-The check field is the CRC-8 with polynomial x^8 + x^2 + x + 1, initial value 0, no reflection and no final XOR, over bits 47:8 taken as five bytes, most significant first. A configuration word with a wrong check field is discarded, counted in ``BAD_CHECK`` and not answered. A word of type 10 or 11 on either link, and a configuration word on link B, is discarded and counted in ``BAD_TYPE``.
+The check field is the CRC-8 with polynomial x^8 + x^2 + x + 1, initial value 0, no reflection and no final XOR, over bits 47:8 taken as five bytes, most significant first. A configuration word with a wrong check field is discarded, counted in ``BAD_CHECK`` and not answered. A word of type 10 or 11 on either link, and a configuration word on link B whatever its check field, is discarded and counted in ``BAD_TYPE``.
 
 .. list-table:: Output words (``tx_data``)
    :header-rows: 1
@@ -137,7 +137,7 @@ The check field is the CRC-8 with polynomial x^8 + x^2 + x + 1, initial value 0,
      - address of the packet
    * - 31:16
      - bits 31:24 position bits 8:1, bits 23:16 time bits 23:16
-     - data: the value read, or the value written
+     - data: the value read, or the value written (0 for a read answered with status ``01``)
    * - 15:8
      - time bits 15:8
      - tag of the packet
@@ -145,7 +145,7 @@ The check field is the CRC-8 with polynomial x^8 + x^2 + x + 1, initial value 0,
      - time bits 7:0
      - status: ``00`` done, ``01`` unknown address, ``02`` read-only register
 
-Laid out in one line, a cluster word is {``10``, size[1:0], centroid[7:0], position[12:1], time[23:0]}. The centroid is 4 times the charge-weighted mean strip number, rounded to the nearest integer with halves rounded up. Position and time are those of the member with the largest pair charge, the oldest member on a tie.
+Laid out in one line, a cluster word is {``10``, size[1:0], centroid[7:0], position[12:1], time[23:0]}. The centroid is 4 times the charge-weighted mean strip number, rounded to the nearest integer with halves rounded up. When every pair charge of a cluster is 0, the centroid is 4 times the strip of the result that starts it. Position and time are those of the member with the largest pair charge, the oldest member on a tie.
 
 Calibration
 -----------
@@ -184,7 +184,7 @@ The pair of two hits uses the propagation scale and ghost threshold from the rec
 Registers
 ---------
 
-Registers are 16 bits wide and are reached by register operations at the addresses below. Every accepted configuration word is answered with one answer word, in the order of the packets.
+Registers are 16 bits wide and are reached by register operations at the addresses below. Every accepted configuration word is answered with one answer word, in the order of the packets, except answers still in the output queue when a transmitter reset empties it.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +203,7 @@ Registers are 16 bits wide and are reached by register operations at the address
      - ``CONTROL``
      - W
      - 0
-     - bit 0 resets receiver A, bit 1 resets receiver B, bit 2 resets the transmitter; reads as 0
+     - bit 0 resets receiver A, bit 1 resets receiver B, bit 2 resets the transmitter, bits 15:3 are ignored; reads as 0
    * - 0x002
      - ``WINDOW``
      - RW
@@ -275,7 +275,9 @@ Registers are 16 bits wide and are reached by register operations at the address
      - 0
      - cluster words written to the output queue
 
-RC counters saturate at 0xFFFF and are cleared by a write of any value, which is answered with the written value. Two events of one counter in the same core cycle add 2. A write to ``ID`` or ``STATUS`` is answered with status ``02`` and changes nothing. A write to ``CONTROL`` is answered with the written value.
+A read samples ``STATUS`` when it is carried out, in order with the other packets of link A, so bit 1 always reads 0.
+
+RC counters saturate at 0xFFFF and are cleared by a write of any value, which is answered with the written value. Two events of one counter in the same core cycle add 2. A write to ``ID`` or ``STATUS`` is answered with status ``02`` and changes nothing. A write to ``CONTROL`` is answered with the written value. With bit 2 and bit 0 or 1 set, the transmitter is reset first, the answer is written after it, and the receiver resets start after the answer. A clearing write keeps the events of its own cycle.
 
 Status outputs
 --------------
@@ -288,13 +290,13 @@ Hit scheduling
 The hit scheduler takes at most one word from each receive FIFO in each core cycle. The strip field selects the lane (strip bits 5:4) and the lane's local strip (bits 3:0). A hit is taken only when all of these hold:
 
 - its lane took no hit in the two previous cycles, and no hit of the other end is taken for the same lane in the same cycle (when both ends want the same lane, the hit with the earlier timestamp goes first, and at equal timestamps the end that lost the last such contest),
-- the output queue and the cluster hold line have room for every result that may follow from the hits already taken,
+- the output queue and the cluster hold line have room for every result that may follow from the hits already taken (in the queue, 8 words beyond the hits in flight, the results in the hold line and a pending answer),
 - no frame flush or link reset is in progress for its end,
 - for end A, no configuration word taken earlier is still being carried out,
 - the head of the other end's FIFO is not a hit with an earlier timestamp that cannot be taken in the same cycle, and
 - for end B, the head of the end-A FIFO is not a configuration word that waits.
 
-The timestamps are compared as they arrive, before calibration. Of two timestamps half the range apart, neither is earlier. The two ends are therefore taken nearly in time order, whatever holds one of them back, and the times taken from one end never run ahead of an earlier hit that waits at the head of the other. Two hits on one strip may follow each other three cycles apart, in any order of ends. Hits wait only in the receive FIFOs. Once a hit is taken, its result, if any, reaches the cluster unit exactly 10 core cycles later, whichever lane it is in.
+Hit results therefore fill the output queue to about 503 words, while answers fill it to all 512. The timestamps are compared as they arrive, before calibration. Of two timestamps half the range apart, neither is earlier. The two ends are therefore taken nearly in time order, whatever holds one of them back, and the times taken from one end never run ahead of an earlier hit that waits at the head of the other. Two hits on one strip may follow each other three cycles apart, in any order of ends. Hits wait only in the receive FIFOs. Once a hit is taken, its result, if any, reaches the cluster unit exactly 10 core cycles later, whichever lane it is in.
 
 Pairing
 -------
@@ -309,7 +311,7 @@ A hit of time T searches the opposite end's queue of its strip. It reads the hea
 
 A hit that forms no pair is pushed onto its own end's queue. A push into a full queue drops that queue's oldest entry and counts it in ``OVERFLOW``. A search that retires both entries it read while the queue held more counts in ``SEARCH_LIMIT``, because a partner behind two such entries is not found.
 
-Between searches, a retire engine in each lane uses the free cycles of each queue's read port to retire head entries that are stale or older than the horizon. The horizon is the latest corrected time seen on either end's bus, less ``WINDOW`` and ``MARGIN``; an entry is older than the horizon when (latest - t(e)) > ``WINDOW`` + ``MARGIN``. The latest time is reloaded without comparison from the next hit on either bus after 4,096 cycles with no hit, or after the lane has been empty. The engine never reads or retires in a strip that has a hit in the lane's pipeline, and a retirement so cancelled is tried again later. ``MARGIN`` covers the disorder of the two links at the pads, the largest amount by which a hit can arrive behind a hit of either end with a later timestamp, together with the spread of the calibration corrections between strips, since the scheduler orders the ends by their raw timestamps.
+Between searches, a retire engine in each lane uses the free cycles of each queue's read port to retire head entries that are stale or older than the horizon. The horizon is the latest corrected time seen on either end's bus, less ``WINDOW`` and ``MARGIN``; an entry is older than the horizon when (latest - t(e)) > ``WINDOW`` + ``MARGIN``. The latest time is reloaded without comparison from the next hit on either bus after 4,096 cycles with no hit, or after the lane has been empty. The engine never reads or retires in a strip that has a hit in the lane's pipeline, and a retirement so cancelled is tried again later. Whether the engine or a search reaches a head older than the horizon first is free. ``MARGIN`` covers the disorder of the two links at the pads, the largest amount by which a hit can arrive behind a hit of either end with a later timestamp, together with the spread of the calibration corrections between strips, since the scheduler orders the ends by their raw timestamps.
 
 A pair of an end-A time tA and an end-B time tB gives
 
@@ -343,24 +345,24 @@ The transmitter sends each word as six bytes with no gap whenever the queue hold
 Resets
 ------
 
-``rst_n`` resets every domain at once. Each domain leaves reset on its own clock, two of its cycles after ``rst_n`` rises. During reset the transmitter drives ``tx_frame`` and ``tx_data`` low, ``status`` is low, and no word is accepted from a receive link. The calibration memories keep their contents.
+``rst_n`` resets every domain at once. Each domain leaves reset on its own clock, two of its cycles after ``rst_n`` rises. A receiver takes its first byte at the third rising edge of its clock after ``rst_n`` rises. During reset the transmitter drives ``tx_frame`` and ``tx_data`` low, ``status`` is low, and no word is accepted from a receive link. The calibration memories keep their contents.
 
 A write to ``CONTROL`` resets one link domain alone for 8 core cycles and then releases it on its own clock. The domain's FIFO is emptied on both sides.
 
 - Receiver reset: the partial word in the receiver and every word in its FIFO are lost without being counted. The scheduler takes nothing from that FIFO during the reset. After the release the receiver discards bytes until the frame pin is high. Link A can reset itself, and the answer to that write is written before the reset starts.
-- Transmitter reset: the word being sent stops at once and the output queue is emptied. While the transmitter is in reset the output queue accepts no word, so cluster words and answers wait. The answer to the write that caused the reset is written after the reset ends, so it is the first word sent after it. The stall synchronizer resets to stalled.
+- Transmitter reset: the word being sent stops at once and the output queue is emptied. The output queue accepts no word for the 8 core cycles of the request, so cluster words and answers wait. With ``tx_clk`` stopped, words then wait in the queue, and ``STATUS`` bit 3 stays high until ``tx_clk`` runs. The answer to the write that caused the reset is written after the reset ends, so it is the first word sent after it. The stall synchronizer resets to stalled.
 
 Words accepted from a link before its reset, and hits already taken by the scheduler, are processed normally.
 
 Frame synchronization
 ---------------------
 
-``frame_sync`` is synchronized in two core cycles. Each rising edge stops the scheduler, which then waits until no hit is in a lane's pipeline, empties every pending queue of every lane in one cycle, and resumes. Results already in the hold line are kept. Hits wait in the receive FIFOs meanwhile. ``STATUS`` bit 0 is high and ``status[0]`` low from the synchronized edge until the scheduler resumes.
+``frame_sync`` is synchronized in two core cycles. A ``frame_sync`` that is high when ``rst_n`` rises counts as a rising edge. Each rising edge stops the scheduler, which then waits until no hit is in a lane's pipeline, empties every pending queue of every lane in one cycle, and resumes. Results already in the hold line are kept. Hits wait in the receive FIFOs meanwhile. ``STATUS`` bit 0 is high and ``status[0]`` low from the synchronized edge until the scheduler resumes.
 
 Test mode
 ---------
 
-With ``test_mode`` high, each link clock is replaced by ``clk``, every asynchronous reset comes straight from ``rst_n``, and the reset pulses of ``CONTROL`` are blocked. With ``scan_en`` high the clock gates are open and the flip-flops form two scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifting on the rising edge of ``clk``. The tester may change ``scan_in`` from 0 to 4 ns after that edge at the pad. While ``scan_en`` is low, ``scan_out`` is low.
+With ``test_mode`` high, each link clock is replaced by ``clk``, every asynchronous reset comes straight from ``rst_n``, and the reset pulses of ``CONTROL`` are blocked. ``tx_clk_out`` is then ``clk`` inverted. With ``scan_en`` high the clock gates are open and the flip-flops form two scan chains from ``scan_in[i]`` to ``scan_out[i]``, shifting on the rising edge of ``clk``. The tester may change ``scan_in`` from 0 to 4 ns after that edge at the pad. While ``scan_en`` is low, ``scan_out`` is low.
 
 Latency and throughput
 ----------------------
