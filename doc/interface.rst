@@ -296,7 +296,7 @@ The hit scheduler takes at most one word from each receive FIFO in each core cyc
 - the head of the other end's FIFO is not a hit with an earlier timestamp that cannot be taken in the same cycle, and
 - for end B, the head of the end-A FIFO is not a configuration word that waits.
 
-Hit results therefore fill the output queue to about 503 words, while answers fill it to all 512. The timestamps are compared as they arrive, before calibration. Of two timestamps half the range apart, neither is earlier. The two ends are therefore taken nearly in time order, whatever holds one of them back, and the times taken from one end never run ahead of an earlier hit that waits at the head of the other. Two hits on one strip may follow each other three cycles apart, in any order of ends. Hits wait only in the receive FIFOs. Once a hit is taken, its result, if any, reaches the cluster unit exactly 10 core cycles later, whichever lane it is in.
+Hit results therefore fill the output queue to about 503 words, while answers fill it to all 512. The timestamps are compared as they arrive, before calibration. Of two timestamps half the range apart, neither is earlier. The order of the two heads is known one cycle after both have reached the head of their FIFO, so two hits that have not both been at the head in the previous cycle both wait that cycle. The two ends are therefore taken nearly in time order, whatever holds one of them back, and the times taken from one end never run ahead of an earlier hit that waits at the head of the other. Two hits on one strip may follow each other three cycles apart, in any order of ends. Hits wait only in the receive FIFOs. Once a hit is taken, its result, if any, reaches the cluster unit exactly 10 core cycles later, whichever lane it is in.
 
 Pairing
 -------

@@ -47,6 +47,13 @@ module hit_scheduler (
   logic        ready_a;
   logic        ready_b;
   logic [23:0] time_b_minus_a;
+  logic        a_earlier_now;
+  logic        b_earlier_now;
+  logic        a_earlier_last;
+  logic        b_earlier_last;
+  logic        kept_a;
+  logic        kept_b;
+  logic        order_wait;
   logic        a_earlier;
   logic        b_earlier;
   logic        cfg_wait_a;
@@ -91,16 +98,36 @@ module hit_scheduler (
   // time order of the two heads: a difference of two timestamps is a signed 24-bit number; at equal
   // timestamps, and at a difference of exactly half the range, neither head is earlier
   assign time_b_minus_a = fifo_b_word[39:16] - fifo_a_word[39:16];
-  assign a_earlier = !time_b_minus_a[23] && (time_b_minus_a != 24'd0);
-  assign b_earlier = time_b_minus_a[23] && (time_b_minus_a != 24'h800000);
+  assign a_earlier_now = !time_b_minus_a[23] && (time_b_minus_a != 24'd0);
+  assign b_earlier_now = time_b_minus_a[23] && (time_b_minus_a != 24'h800000);
+
+  // the order is registered to keep the subtraction out of the take loop, so it holds only while both
+  // heads are the ones of the previous cycle; two hit heads of unknown order both wait a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_earlier_last <= 1'b0;
+      b_earlier_last <= 1'b0;
+      kept_a <= 1'b0;
+      kept_b <= 1'b0;
+    end else begin
+      a_earlier_last <= a_earlier_now;
+      b_earlier_last <= b_earlier_now;
+      kept_a <= fifo_a_valid && !fifo_a_pop;
+      kept_b <= fifo_b_valid && !fifo_b_pop;
+    end
+  end
+
+  assign order_wait = hit_a && hit_b && !(kept_a && kept_b);
+  assign a_earlier = kept_a && kept_b && a_earlier_last;
+  assign b_earlier = kept_a && kept_b && b_earlier_last;
 
   // an end's hit waits while the other head is an earlier hit that is not ready in this cycle, so
   // that the times taken from one end never run ahead of a hit still waiting in the other FIFO; an
   // end-B hit also waits while the end-A head is a configuration word that is not taken, since the
   // hits behind it cannot be seen. Only later hits wait, so the earlier head never waits for them.
   assign cfg_wait_a = fifo_a_valid && (fifo_a_word[47:46] == 2'b01) && (rx_a_reset_req || cfg_busy);
-  assign want_a = ready_a && !(hit_b && b_earlier && !ready_b);
-  assign want_b = ready_b && !(hit_a && a_earlier && !ready_a) && !cfg_wait_a;
+  assign want_a = ready_a && !order_wait && !(hit_b && b_earlier && !ready_b);
+  assign want_b = ready_b && !order_wait && !(hit_a && a_earlier && !ready_a) && !cfg_wait_a;
 
   // same-lane contest: the earlier hit goes first, and at equal times the end that lost the last
   // contest
