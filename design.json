@@ -75,7 +75,9 @@
       "+test=resets,reset_in_flight",
       "+test=mixed +seed=4",
       "+test=mixed +seed=5",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=stall_pairs +seed=6",
+      "+test=slow_core +period_ns=25 +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -51,6 +51,8 @@ done <<RUNS
 +test=mixed +seed=4
 +test=mixed +seed=5
 +test=test_mode
++test=stall_pairs +seed=6
++test=slow_core +period_ns=25 +seed=7
 RUNS
 
 echo "$passed passed, $failed failed"

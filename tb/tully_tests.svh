@@ -604,7 +604,6 @@
     bit [47:0] word_a;
     bit [47:0] word_b;
     real start;
-    bit [15:0] dropped [2];
     int first;
     int last;
     int strip;
@@ -669,15 +668,42 @@
     links_wait();
     last = word_value.size() - 1;
     settle();
+    check_full_rate("pulser", first, last, 120);
+
+    // both ends on the strips of lane 1 at the full rate
+    reg_write(12'h010, 16'h0000);
+    reg_write(12'h011, 16'h0000);
+    settle();
+    words_a.delete();
+    words_b.delete();
+    start = $realtime + 200.0;
+    for (int k = 0; k < 400; k++) begin
+      pair_words(random_range(16, 31), timestamp_at(start + 60.0 * k - 100.0), random_range(-500, 500),
+                 random_range(40, 120), word_a, word_b);
+      words_a.push_back(word_a);
+      words_b.push_back(word_b);
+    end
+    first = word_value.size();
+    send_streams(words_a, words_b, start);
+    links_wait();
+    last = word_value.size() - 1;
+    settle();
+    check_full_rate("lane 1", first, last, 400);
+  endtask
+
+  // rate accepted on each link over the words first to last, which hold the given number of hits a link
+  task automatic check_full_rate(string label, int first, int last, int hits);
+    bit [15:0] dropped [2];
+    real span;
+    real rate;
+    real t0;
+    real t1;
+
     read_register(12'h010, dropped[END_A]);
     read_register(12'h011, dropped[END_B]);
     reg_read(12'h016);
     settle();
     for (int e = 0; e < 2; e++) begin
-      real span;
-      real rate;
-      real t0;
-      real t1;
       t0 = 1.0e12;
       t1 = 0.0;
       for (int i = first; i <= last; i++) begin
@@ -689,10 +715,10 @@
           t1 = word_done[i];
       end
       span = t1 - t0 + 10.0;
-      rate = 1000.0 * (120 - dropped[e]) / span;
-      $display("pulser link %s: %0d dropped, %0.3f M hits/s", e == END_A ? "A" : "B", dropped[e], rate);
+      rate = 1000.0 * (hits - dropped[e]) / span;
+      $display("%s link %s: %0d dropped, %0.3f M hits/s", label, e == END_A ? "A" : "B", dropped[e], rate);
       if (rate < 16.6)
-        fail($sformatf("pulser rate on link %0d is %0.3f M hits/s", e, rate));
+        fail($sformatf("%s rate on link %0d is %0.3f M hits/s", label, e, rate));
     end
   endtask
 
@@ -1340,6 +1366,202 @@
     clear_counters();
     read_counters();
     settle();
+  endtask
+
+  // pairs that wait in both receive FIFOs behind a stalled output link
+
+  function automatic string counter_name(int index);
+    case (index)
+      DROP_HIT_A: return "DROP_HIT_A";
+      DROP_HIT_B: return "DROP_HIT_B";
+      DROP_OTHER: return "DROP_OTHER";
+      BAD_CHECK: return "BAD_CHECK";
+      BAD_TYPE: return "BAD_TYPE";
+      FRAMING: return "FRAMING";
+      PAIRS: return "PAIRS";
+      OVERFLOW: return "OVERFLOW";
+      SEARCH_LIMIT: return "SEARCH_LIMIT";
+      GHOSTS: return "GHOSTS";
+      default: return "CLUSTERS";
+    endcase
+  endfunction
+
+  task automatic expect_counter(int index, int expected);
+    bit [15:0] value;
+    read_register(12'h010 + 12'(index), value);
+    if (value != expected)
+      fail($sformatf("%s is %0d, expected %0d", counter_name(index), value, expected));
+  endtask
+
+  task automatic stall_pairs_trial(int reads, int release_cycles);
+    word_list_t words_a;
+    word_list_t words_b;
+    bit [23:0] t;
+    int first;
+    int clusters;
+    real start;
+    real last_done;
+    real released;
+
+    tx_stall = 1'b1;
+    #100.0;
+    for (int i = 0; i < reads; i++)
+      reg_read(12'h000);
+    link_wait(END_A);
+
+    // one pair in each word slot, two strips in each lane
+    start = $realtime + 20.0;
+    t = timestamp_at(start);
+    for (int i = 0; i < 8; i++) begin
+      words_a.push_back(make_hit(END_A, 8 * i, t + 24'(6000 * i), random_range(20, 60)));
+      words_b.push_back(make_hit(END_B, 8 * i, t + 24'(6000 * i + 10), random_range(20, 60)));
+    end
+    first = word_value.size();
+    send_streams(words_a, words_b, start);
+    links_wait();
+    last_done = 0.0;
+    for (int i = first; i < word_value.size(); i++)
+      if (word_done[i] > last_done)
+        last_done = word_done[i];
+    wait_until(last_done + release_cycles * clk_period);
+    released = $realtime;
+    tx_stall = 1'b0;
+
+    // the answers leave first, then the clusters
+    #1000.0;
+    while ($realtime - last_tx_activity < 800.0)
+      #100.0;
+    clusters = 0;
+    foreach (cluster_archive[i])
+      if (cluster_archive[i].at > released)
+        clusters++;
+    $display("stall released %0d cycles after the last hit, behind %0d answers: %0d cluster words", release_cycles,
+             reads, clusters);
+    if (clusters != 8)
+      fail($sformatf("%0d of 8 pairs came out after the stall (%0d answers queued, released after %0d cycles)",
+                     clusters, reads, release_cycles));
+    settle();
+
+    // PAIRS and CLUSTERS go last, each behind a settle, because a wrong answer holds up the model's list
+    // of expected answers until the next settle
+    for (int i = 0; i < COUNTERS; i++)
+      if (i != PAIRS && i != CLUSTERS)
+        expect_counter(i, 0);
+    expect_counter(PAIRS, 8);
+    settle();
+    expect_counter(CLUSTERS, 8);
+    settle();
+    clear_counters();
+    settle();
+  endtask
+
+  task automatic test_stall_pairs();
+    for (int s = 0; s < 64; s += 8) begin
+      write_fixed_record(s, END_A, 16'h1000, 8'h40);
+      write_fixed_record(s, END_B, 16'h1000, 8'h40);
+    end
+    set_window(16'h03E8, 16'h2710);
+    settle();
+
+    // both ends of the ranges, then two draws from the seed
+    stall_pairs_trial(505, 20);
+    stall_pairs_trial(510, 220);
+    for (int trial = 0; trial < 2; trial++)
+      stall_pairs_trial(random_range(505, 510), random_range(20, 220));
+  endtask
+
+  // core clock at 40 MHz, slower than the links, so that the receive FIFOs overflow
+
+  task automatic test_slow_core();
+    word_list_t words_a;
+    word_list_t words_b;
+    bit [47:0] word_a;
+    bit [47:0] word_b;
+    bit [15:0] dropped [2];
+    bit [15:0] pairs;
+    real period;
+    real start;
+    int sent;
+    int first;
+    int clusters;
+    int lost;
+    int total_sent;
+    int total_pairs;
+    int total_dropped;
+
+    @(posedge clk);
+    period = $realtime;
+    @(posedge clk);
+    period = $realtime - period;
+    $display("core clock period %0.3f ns", period);
+    if (period < 24.75 || period > 25.25)
+      fail($sformatf("core clock period is %0.3f ns, this case needs +period_ns=25", period));
+
+    // A calibration write keeps the configuration unit busy for about five core cycles, longer than a
+    // word slot at 40 MHz, so the writes are spaced to keep FIFO A from overflowing.
+    for (int s = 0; s < 64; s++) begin
+      for (int e = 0; e < 2; e++) begin
+        for (int f = 0; f < 4; f++) begin
+          cal_write(e, s, f, f == 2 ? 16'h1000 : (f == 3 ? 16'h3C40 : 16'h0000));
+          link_idle(END_A, 12);
+        end
+      end
+    end
+    settle();
+
+    sent = 400;
+    total_sent = 0;
+    total_pairs = 0;
+    total_dropped = 0;
+    for (int burst = 0; burst < 16; burst++) begin
+      words_a.delete();
+      words_b.delete();
+      start = $realtime + 200.0;
+      for (int k = 0; k < sent; k++) begin
+        pair_words(random_range(0, 63), timestamp_at(start + 60.0 * k - 100.0), random_range(-800, 800),
+                   random_range(30, 120), word_a, word_b);
+        words_a.push_back(word_a);
+        words_b.push_back(word_b);
+        model.count(DROP_HIT_A, 0);
+        model.count(DROP_HIT_B, 0);
+      end
+
+      // the model cannot tell which hits the FIFOs drop, so every pair of the burst is optional to it
+      first = word_value.size();
+      uncertain_index[END_A] = first;
+      uncertain_index[END_B] = first;
+      send_streams(words_a, words_b, start);
+      links_wait();
+      uncertain_index[END_A] = 32'h7FFF_FFFF;
+      uncertain_index[END_B] = 32'h7FFF_FFFF;
+      settle(2000.0);
+
+      // pairs out and drops of this burst alone
+      clusters = 0;
+      foreach (cluster_archive[i])
+        if (cluster_archive[i].at > start)
+          clusters += cluster_archive[i].w[45:44];
+      read_register(12'h010, dropped[END_A]);
+      read_register(12'h011, dropped[END_B]);
+      read_register(12'h016, pairs);
+      reg_write(12'h010, 16'h0000);
+      reg_write(12'h011, 16'h0000);
+      reg_write(12'h016, 16'h0000);
+      settle();
+
+      lost = sent - pairs - dropped[END_A] - dropped[END_B];
+      $display("burst %0d: %0d pairs sent, %0d out in %0d cluster words, %0d + %0d hits dropped, %0d lost", burst,
+               sent, pairs, clusters, dropped[END_A], dropped[END_B], lost > 0 ? lost : 0);
+      if (lost > 0)
+        fail($sformatf("burst %0d lost %0d of %0d pairs beyond the counted drops (%0d pairs out, %0d hits dropped)",
+                       burst, lost, sent, pairs, dropped[END_A] + dropped[END_B]));
+      if (clusters != pairs)
+        fail($sformatf("burst %0d: %0d pairs in cluster words, PAIRS %0d", burst, clusters, pairs));
+      total_sent += sent;
+      total_pairs += pairs;
+      total_dropped += dropped[END_A] + dropped[END_B];
+    end
+    $display("slow core: %0d pairs sent, %0d out, %0d hits dropped", total_sent, total_pairs, total_dropped);
   endtask
 
   // receive link resets at every byte phase
@@ -2069,6 +2291,8 @@
       "line_reuse": test_line_reuse();
       "cluster_pause": test_cluster_pause();
       "free_cycle": test_free_cycle();
+      "stall_pairs": test_stall_pairs();
+      "slow_core": test_slow_core();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
