@@ -1,18 +1,18 @@
 name,figure,value
 tully_lane,bench_sustained_mhits,16.667
-tully_lane,cell_area_um2,173141
+tully_lane,cell_area_um2,172402
 tully_lane,core_area_um2,476031
 tully_lane,die_area_um2,487267
 tully_lane,excepted_endpoints,698
 tully_lane,exceptions,7
-tully_lane,hold_slack_ns,0.037072
+tully_lane,hold_slack_ns,0.028384
 tully_lane,max_delays_ns,8
 tully_lane,period_ns,8.333
-tully_lane,power_mw,2.50262
-tully_lane,setup_slack_ns,0.305395
+tully_lane,power_mw,2.47373
+tully_lane,setup_slack_ns,0.128181
 tully_lane,synth_cells,8772
 tully_lane,timed_endpoints,5797
-tully_lane,wire_length_um,495709
+tully_lane,wire_length_um,491236
 tully_ptr,bench_sustained_mhits,16.667
 tully_ptr,cell_area_um2,725176
 tully_ptr,core_area_um2,4.45661e+06
