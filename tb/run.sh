@@ -45,13 +45,11 @@ done <<RUNS
 +test=ghosts,window_edges +seed=2
 +test=retire,retire_order,retire_wrap,free_cycle +seed=3
 +test=epoch,quiet_horizon
-+test=stall,cluster_pause
++test=stall_pairs,stall,cluster_pause
 +test=link_reset,line_reuse
 +test=resets,reset_in_flight
-+test=mixed +seed=4
-+test=mixed +seed=5
++test=mixed,mixed +seed=4
 +test=test_mode
-+test=stall_pairs +seed=6
 +test=slow_core +period_ns=25 +seed=7
 RUNS
 

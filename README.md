@@ -115,7 +115,7 @@ The project needs the tools installed on the IHP SG13G2 design machine: `signoff
 | `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, the lane's beside the chip's build, then the own checks and their self-tests on the final layouts, and `make handoff` at the end; run clean_1 took about seven and a half hours from a clean checkout with the flow of a24035c |
 | `make handoff` | `build/handoff/` from the signed-off databases: GDS, LEF and Liberty of both levels, routed netlists, SPEF of each corner, the SDC of each mode, the bonding list, the bus plan's tables and a manifest (`runs/handoff.rst`) |
 | `make CHIP_BUILD=build/tully_ptr_regions CHIP_REGIONS=1 chip-groute` | the placement variant with the receive FIFOs in a region (`runs/chip_regions.rst`) |
-| `bash tb/run.sh` | the fourteen bench runs outside `signoff` |
+| `bash tb/run.sh` | the twelve bench runs outside `signoff` |
 | `make latency` | the per-lane latency bench |
 | `make mutant-proofs` | the proofs of the chip's surviving mutants and of the hold line bound, with their self-tests (`tests/mutants/README.rst`) |
 | `bash scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
