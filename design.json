@@ -75,7 +75,7 @@
       "+test=resets,reset_in_flight",
       "+test=mixed,mixed +seed=4",
       "+test=test_mode",
-      "+test=slow_core +period_ns=25 +seed=7"
+      "+test=config_order,slow_core +period_ns=25 +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

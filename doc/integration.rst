@@ -6,7 +6,7 @@ tully-ptr integration
 Bonding and supplies
 --------------------
 
-The bonding list gives every pad's pin number, name, edge, order, bond-pad center, cell and kind (supply or signal). ``make handoff`` writes it from the routed die with the other views into build/handoff/ (``scripts/bonding_list.tcl``). The copy in runs/ is that of the last signed-off die, run clean_1, and the release run replaces it. Its coordinates are not repeated here.
+The bonding list gives every pad's pin number, name, edge, order, bond-pad center, cell and kind (supply or signal). ``make handoff`` writes it from the routed die with the other views into build/handoff/ (``scripts/bonding_list.tcl``). The copy in runs/ is that of run clean_1's routed die, which was judged by sign-off but not signed off, and the release run replaces it. Its coordinates are not repeated here.
 
 .. list-table::
    :header-rows: 1

@@ -50,7 +50,7 @@ done <<RUNS
 +test=resets,reset_in_flight
 +test=mixed,mixed +seed=4
 +test=test_mode
-+test=slow_core +period_ns=25 +seed=7
++test=config_order,slow_core +period_ns=25 +seed=7
 RUNS
 
 echo "$passed passed, $failed failed"

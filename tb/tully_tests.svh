@@ -1470,6 +1470,17 @@
       stall_pairs_trial(random_range(505, 510), random_range(20, 220));
   endtask
 
+  task automatic check_slow_core();
+    real period;
+    @(posedge clk);
+    period = $realtime;
+    @(posedge clk);
+    period = $realtime - period;
+    $display("core clock period %0.3f ns", period);
+    if (period < 24.75 || period > 25.25)
+      fail($sformatf("core clock period is %0.3f ns, this case needs +period_ns=25", period));
+  endtask
+
   // core clock at 40 MHz, slower than the links, so that the receive FIFOs overflow
 
   task automatic test_slow_core();
@@ -1479,7 +1490,6 @@
     bit [47:0] word_b;
     bit [15:0] dropped [2];
     bit [15:0] pairs;
-    real period;
     real start;
     int sent;
     int first;
@@ -1489,13 +1499,7 @@
     int total_pairs;
     int total_dropped;
 
-    @(posedge clk);
-    period = $realtime;
-    @(posedge clk);
-    period = $realtime - period;
-    $display("core clock period %0.3f ns", period);
-    if (period < 24.75 || period > 25.25)
-      fail($sformatf("core clock period is %0.3f ns, this case needs +period_ns=25", period));
+    check_slow_core();
 
     // A calibration write keeps the configuration unit busy for about five core cycles, longer than a
     // word slot at 40 MHz, so the writes are spaced to keep FIFO A from overflowing.
@@ -1562,6 +1566,98 @@
       total_dropped += dropped[END_A] + dropped[END_B];
     end
     $display("slow core: %0d pairs sent, %0d out, %0d hits dropped", total_sent, total_pairs, total_dropped);
+  endtask
+
+  // time order of the two heads when an end-A hit waits behind a calibration read
+
+  // Strip first is in one lane and the next two strips in the next lane. The end-B hit of strip first
+  // waits behind the earlier end-A hit, which waits for the read, and loses the lane to it. The end-A
+  // hit of strip first + 1 must then wait for the end-B hit, so that both results enter the hold line in
+  // the same cycle, in lane order, and strip first starts the cluster. Taken a cycle early, strip
+  // first + 1 would start one three-strip cluster instead.
+  task automatic config_order_trial(int first, bit [23:0] t, real b_delay);
+    bit [47:0] read_word;
+    real read_done;
+    real start;
+    int charge;
+    int sizes [$];
+    int centroids [$];
+    string seen;
+
+    $display("config order: strips %0d to %0d, time %h, end-B hit %0.1f ns after the read", first, first + 2, t,
+             b_delay);
+    start = $realtime;
+    charge = random_range(20, 60);
+    void'(link_word(END_B, make_hit(END_B, first + 1, t + 24'd95, charge)));
+    link_wait(END_B);
+    #200.0;
+
+    read_word = config_word(2'b11, {3'b000, 1'b0, 6'(first), 2'd0}, 16'h0000, next_tag);
+    next_tag++;
+    read_done = next_posedge(END_A, $realtime + 100.0);
+    fork
+      begin
+        send_at(END_A, read_word, read_done);
+        void'(link_word(END_A, make_hit(END_A, first, t, charge)));
+        void'(link_word(END_A, make_hit(END_A, first + 1, t + 24'd100, charge)));
+        void'(link_word(END_A, make_hit(END_A, first + 2, t + 24'd110, charge)));
+      end
+      begin
+        send_at(END_B, make_hit(END_B, first, t + 24'd5, charge), read_done + b_delay);
+        void'(link_word(END_B, make_hit(END_B, first + 2, t + 24'd105, charge)));
+      end
+    join
+
+    // results stay 64 ticks (1.6 us at 40 MHz) in the hold line
+    settle(3000.0);
+
+    // cluster words of this trial
+    seen = "";
+    foreach (cluster_archive[i]) begin
+      if (cluster_archive[i].at > start) begin
+        sizes.push_back(cluster_archive[i].w[45:44]);
+        centroids.push_back(cluster_archive[i].w[43:36]);
+        seen = {seen, $sformatf(" (%s)", describe_cluster(cluster_archive[i].w))};
+      end
+    end
+    if (sizes.size() != 2 || sizes[0] != 2 || centroids[0] != 4 * first + 2 || sizes[1] != 1
+        || centroids[1] != 4 * first + 8)
+      fail($sformatf("strips %0d to %0d gave%s, expected size 2 centroid %0d.50 then size 1 centroid %0d", first,
+                     first + 2, sizes.size() == 0 ? " no cluster word" : seen, first, first + 2));
+
+    for (int i = 0; i < COUNTERS; i++)
+      if (i != PAIRS && i != CLUSTERS)
+        expect_counter(i, 0);
+    expect_counter(PAIRS, 3);
+    settle();
+    expect_counter(CLUSTERS, 2);
+    settle();
+    clear_counters();
+    settle();
+  endtask
+
+  task automatic test_config_order();
+    int first;
+
+    check_slow_core();
+    for (int lane = 0; lane < 3; lane++) begin
+      for (int s = 16 * lane + 15; s <= 16 * lane + 17; s++) begin
+        for (int e = 0; e < 2; e++) begin
+          write_fixed_record(s, e, 16'h1000, 8'h00);
+          link_idle(END_A, 48);
+        end
+      end
+    end
+    set_window(16'h03E8, 16'h2710);
+    settle();
+
+    // The end-B hit of strip first is sent 70 to 100 ns after the read, between the first two end-A hits.
+    // The model pairs hits in the order of their last bytes, and it agrees with the chip only in this span.
+    for (int trial = 0; trial < 5; trial++) begin
+      first = 16 * (trial < 3 ? trial : random_range(0, 2)) + 15;
+      config_order_trial(first, timestamp_at($realtime) + 24'(random_range(0, 100000)),
+                         real'(random_range(70, 100)));
+    end
   endtask
 
   // receive link resets at every byte phase
@@ -2293,6 +2389,7 @@
       "free_cycle": test_free_cycle();
       "stall_pairs": test_stall_pairs();
       "slow_core": test_slow_core();
+      "config_order": test_config_order();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
