@@ -1027,5 +1027,55 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - ci_time.rst
+   * - tb_pre
+     - tully_ptr
+     - tb/run.sh with stall_pairs and slow_core on the scheduler of dce2185: 12 of 14, both new runs fail (4 of 8 pairs after the stall; up to 12 pairs a burst lost at 40 MHz)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - scheduler_order.rst
+   * - tb_fix
+     - tully_ptr
+     - the same on a652d14: 14 of 14, 16.667 M hits/s with random strips, on one strip and in lane 1; 40 MHz bursts lose nothing beyond the counted drops
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - scheduler_order.rst
+   * - function_ptr_1
+     - tully_ptr
+     - signoff --only lock,design,bench,coverage,mutants on a652d14 before the new bench cases: bench 18 of 18, 99.30% lines, 98.06% branches, mutants 28 of 30 and 18 of 20, survivors 3, 25, 99 and 105
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - scheduler_order.rst
+   * - lane_so_1
+     - tully_lane
+     - the lane's whole sign-off with --record in make signoff on a652d14 (clean_2): SIGNOFF PASS, 28 checks, setup +0.128, hold +0.028, 2.474 mW
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - signoff.csv
+   * - clean_2
+     - tully_ptr
+     - make signoff on a652d14 from an empty build folder, stopped in the ECO's shift round; clock trees -0.120 ns, global route -0.97 ns (TNS -13.2), detailed route 8,439 s, then -1.21 ns setup and -0.32 ns hold extracted; the ECO's func round estimated +0.009 and +0.031 before its route
+     - -1.21
+     - -24.39
+     - -0.32
+     - 0
+     - 0 (router)
+     - not recorded
+     - README (status)
 
 Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_cross_t). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

@@ -10,26 +10,29 @@ The routed lane is in `runs/tully_lane.png`.
 
 The design is **not signed off**, and release 1.0 is not declared.
 
-- The lane `tully_lane` is signed off: SIGNOFF PASS, 28 checks (runs lane_full_5 to lane_full_7 and clean_1, `runs/signoff.csv`).
-- The chip's last whole sign-off, clean_1 (equal to ptr_full_c), ends SIGNOFF OPEN. 29 checks pass, and routing:top_layer is open in `signoff/pending`, because its database has the 43 signal ports on the bond pads' TopMetal2. The floorplan now puts them on the pad cells' Metal5 terminal shapes, and that database with its ports so moved passes routing and LVS (trial m5_1, `runs/port_pins.rst`).
-- clean_1's databases come from the flow of commit a24035c. The flow has changed since, so they are no longer what `make signoff` rebuilds: both levels now read the standard-cell Liberty that sign-off reads (with it the flow's timing of clean_1's database equals sign-off's on the 100 worst paths, run corr_1), the signal ports are on Metal5, and the global route repairs antennas with 30% of margin. With this flow the chip has been built through detailed routing (run fb_1, `runs/chip_route_fb.rst`): -0.849 ns of setup at global route with no overflow, and after a clean detailed route of 79 minutes (136 in clean_1) -0.674 ns of setup and -0.107 ns of hold, where clean_1's recipe read -1.847 ns at that stage. The lane rebuilt with this Liberty passes 28 checks of its whole sign-off, and only record fails, because setup slack moved from +0.305 to +0.128 ns (run fb_lane_1).
+- The hit scheduler now takes the two ends in time order: a hit waits while the other FIFO's head is an earlier hit that cannot be taken, and an end-B hit while the end-A head is a waiting configuration word. Before, pairs were lost with no counter behind an output stall and at a core clock slower than the links. The order of the two heads is registered, so two new hit heads wait one cycle (commits eb5941d and a652d14, `runs/scheduler_order.rst`). The bench gained the cases that showed the loss (stall_pairs, slow_core) and a directed case for the end-A wait (config_order); the first two failed on the old scheduler (run tb_pre) and all pass on the new one (tb_fix). `scan_in` is timed 0 to 4 ns after the `clk` edge in every mode again, as the interface gives, and the clock-tree stage's shift session meets its hold.
+- Both levels were rebuilt from an empty build folder with `make signoff` on commit a652d14 (run clean_2). The lane's whole sign-off passes: SIGNOFF PASS, 28 checks and 6 not applicable, recorded with `--record` (setup +0.128 ns, hold +0.028 ns, 2.474 mW; run lane_so_1, `runs/signoff.csv`).
+- The chip of clean_2 reached the post-route chain when this commit was made, and is not signed off. Setup and hold at the slow and fast corners, mode func: clock trees -0.120 ns and +0.04 ns after repair, global route -0.97 ns with no overflow, detailed route 8,439 s (clean after its first pass, then one antenna round of 137 nets), after it -1.21 ns and -0.32 ns on the extracted routes. The ECO's func round repaired to +0.009 ns and +0.031 ns on its own estimate before routing its edits, and took 4,684 s; its shift round had started. The open-net, detour, mend, hold, trim, rules and crossing stages, the GDS and the chip's sign-off did not run. The database of each finished stage is kept in the build folder.
+- The chip's last whole sign-off remains clean_1 (equal to ptr_full_c): SIGNOFF OPEN with 29 checks passing, on the RTL before the scheduler change. The row routing:top_layer has left `signoff/pending`, since the floorplan puts the signal ports on the pad cells' Metal5 terminals (trial m5_1, `runs/port_pins.rst`); the first sign-off of a rebuilt chip decides it.
 - Placement regions for the receive FIFOs and the cluster unit were tried and not adopted (`runs/chip_regions.rst`, review in `doc/design_review.rst`).
-- CI runs in 21 minutes (run ci_fast_1, `runs/ci_time.rst`). `make handoff` builds the hand-off views from the signed-off databases (run handoff_4, `runs/handoff.rst`).
+- CI ran in 21 minutes on an idle machine (run ci_fast_1, `runs/ci_time.rst`). `make handoff` builds the hand-off views from the signed-off databases (run handoff_4 on clean_1, `runs/handoff.rst`).
 
 Open, in the order of the work left:
 
-- The chip of this flow through the post-route stages and sign-off. The post-route chain (ECO rounds, open nets, detours, mend, hold, trim, rules and crossing hold) was started on fb_1's routed database and had not finished at this commit, so the stages that no longer change anything are not yet known or dropped. The code that the stages repeated is now shared (session set-up, the detailed route with its antenna rounds, fill and writing, buffers beside drivers, net spans, the branch hold walk and delay-cell chains), and every refactored stage but the ECO's wrote the same database as before (runs eq_1 and eq_2, `runs/late_stages_shared.rst`).
-- Setup margin: +0.041 ns at the last sign-off, carried by the rules stage's useful skew. The worst paths of this flow after the detailed route are the cluster unit's (`window_low` to `q_seed_ghost`, -0.674 ns, run fb_1).
-- `make signoff` from a clean checkout in one invocation within five hours. clean_1 took about 7.5 h in two invocations. In run fb_1 the first detailed route ended clean in 55 minutes (78 in clean_1), but the antenna repair at global route, now with 30% of margin, still left 161 nets over the limit, so the second detailed route after the antenna round remains (51 minutes in clean_1); the detailed route's tail still runs on a few workers.
+- The chip of clean_2 through the post-route chain, GDS and sign-off, then `make handoff`, the bus plan's tables and the bonding list from its databases. Which post-route stages no longer change anything is not yet measured.
+- Setup margin at the chip: the worst paths after the detailed route are the cluster unit's, and the ECO rounds carry the closure.
+- `make signoff` from a clean checkout in one invocation within five hours. In clean_2 the chip alone took 4 min to placement, 11 min for the clock trees, 8 min for the global route, 141 min for the detailed route and 78 min for the ECO's func round, on a machine shared with the bench builds.
 - `signoff run --release` has not been run at either level.
 
 Known weaknesses:
 
-- Four mutants of the chip's mutant run survive (25, 94, 99 and 105 of run function_ptr_m1). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change, with each macro modelled by a read word that is free in every cycle. The proofs of 25 and of the second part of 105 take as given that the cluster unit's hold line never holds more than 32 entries, which `tests/mutants/line_bound.py` proves of the chip from reset (run proofs_free, `runs/mutant_proofs.rst`).
+- Mutants 25, 99 and 105 of the chip's mutant sample survive (run function_ptr_1 on a652d14, which also left mutant 3; the bench case config_order, added for it, fails on a hand-built copy with that mutant, and no sign-off mutant run has yet run with it; 94 of function_ptr_m1 is no longer in the sample and its proof is kept). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change, with each macro modelled by a read word that is free in every cycle. The proofs of 25 and of the second part of 105 take as given that the cluster unit's hold line never holds more than 32 entries, which `tests/mutants/line_bound.py` proves of the chip from reset (run proofs_free, `runs/mutant_proofs.rst`).
 - The rules stage judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift. The skew's delay cells in front of clock pins are judged by sign-off only as ordinary cells.
 - The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column, which the detour stage mends only on failing setup paths.
 - The chip SDC sets no fanout limit, which the ECO sets for itself. A trial that set it and barred the smallest buffers from placement was worse at global route (run chip_fan_t).
 - The bench applies reset as a board does: rst_n falls at time zero with every clock running, and test_mode and scan_en stay low in every func run (only the test named test_mode raises test_mode). Every run that starts its registers at 0 passes at both levels (bench_lane_1, bench_ptr_1, tb_run_1, latency_1, four_state_1, ci_final_1), and the lane's gate-level runs pass from random starts too (gatesim_lane_1, 24 of 24). The chip's gate-level runs from random starts did not (gatesim_ptr_1, 11 of 24 items): a two-state simulator can start the core reset synchronizer released at 0, so no reset edge reaches the registers behind a closed clock gate, and no board-side sequence tried (a longer reset, two pulses, a later fall) fixes that. So in a run started from random values (Verilator's `+verilator+rand+reset+2`), and only there, the bench still raises test_mode for 2 ns at power-on. With that the chip's gate-level runs pass 24 of 24 (gatesim_ptr_2).
+- At a core clock below the links' word rate, the scheduler's wait cycle after each take costs capacity when both ends hold hits: at 40 MHz the bench's bursts dropped 4,107 of 12,800 hits, against 2,420 before the time order, every one counted (run tb_fix). At the rated 120 MHz the chip keeps the full rate of both links.
+- The bench has 12 runs, the most that sign-off's design check takes, so the new cases share runs: stall_pairs runs first in the stall run, config_order first in the 40 MHz run, and the two mixed runs became one run of two mixed sequences from seed 4 (seed 5 is no longer used).
 - The bus plan's tables (`doc/bus_plan.rst`) and the bonding list in `runs/` are those of clean_1's databases. The tables report neither slew nor coupling, nor mode shift.
 - The chip's timing models in the hand-off carry no arc from `tx_clk` to `tx_clk_out`, because the forwarded clock is a generated clock on that port (`runs/handoff.rst`).
 
@@ -39,7 +42,7 @@ Every target of the tully-ptr specification against its measured figure. The com
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock, lane | 8.333 ns | setup +0.305 ns, hold +0.037 ns | lane_full_7, clean_1 | a24035c |
+| Core clock, lane | 8.333 ns | setup +0.128 ns, hold +0.028 ns | lane_so_1 (clean_2) | a652d14 |
 | Core clock, chip | 8.333 ns | setup +0.041 ns, hold +0.063 ns, in func and shift | ptr_full_c, clean_1 | a24035c |
 | Link clocks `rx_a_clk`, `rx_b_clk`, `tx_clk` | 10 ns | setup +1.450, +2.214 and +2.545 ns; hold +0.146, +0.147 and +0.075 ns | corr_1 (flow timing with sign-off's Liberty, equal to sign-off on its 100 worst paths) | a24035c |
 | Uncertainties | setup 0.25 ns on `clk`, 0.30 ns on the link clocks; hold 0.05 ns | as limited; sign-off's sdc check passes | ptr_full_c | a24035c |
@@ -49,7 +52,7 @@ Every target of the tully-ptr specification against its measured figure. The com
 | Scan chains | two, within 5% of each other | 5,057 and 5,056 cycles through lanes 0-1 and 2-3, three lockup latches, SCAN PASS | `scripts/scan_shift.sh` in clean_1 | a24035c |
 | Clock gates | at the root of every lane and of the cluster unit | one `sg13g2_slgcp_1` at each lane's root, and the cluster unit's root gate with 69 more inside it | final netlists of clean_1 | a24035c |
 | Latency, completing hit register to cluster input | at most 12 cycles, equal in every lane | 10 in each of the four lanes | `make latency` in clean_1 | 5de82d9 |
-| Sustained hit rate per end | at least 16.6 M/s | 16.667 M/s | bench_ptr_prefix | 89d0d2c |
+| Sustained hit rate per end | at least 16.6 M/s | 16.667 M/s with random strips, on one strip and in one lane, no hit dropped | tb_fix | af2c758 |
 | Core outline | 1.5 tall to wide, 53%; die area at most 8,676,000 um2 | core 1,723.68 x 2,585.52 um, die 2,544.48 x 3,409.56 um (8,675,504 um2), 53.00% by the freeze netlist, OUTLINE PASS | `scripts/outline.py` in clean_1 | a24035c |
 | Layers | signals on Metal1 to Metal5, supplies up to TopMetal2 | every net inside the ring on Metal2 to Metal5; the signal ports on TopMetal2 (open item), on Metal5 in trial m5_1 | clean_1, m5_1 | a24035c, 3d1b9cc |
 | IR drop, lane | at most 1% | 0.053% | lane_full_4 | c0eea47 |
@@ -58,9 +61,10 @@ Every target of the tully-ptr specification against its measured figure. The com
 | Supply pad currents | within each pad's DC limit | core 7.8 mA per VDD or VSS pad of 747 mA; I/O 2.5 mA per pad of 2,730 mA; PADS PASS | `scripts/pad_currents.py` in clean_1 | a24035c |
 | Power at the workload | recorded | chip 78.29 mW (core 37.42 mW, pads 40.87 mW), lane 2.503 mW | ptr_full_c, lane_full_3 | a24035c |
 | Function checks | bench; coverage 90%; mutants 85% and 70% | lane 30 of 30 and 20 of 20 mutants; chip bench 18 of 18, 99.30% lines, 98.05% branches, 29 of 30 and 17 of 20 mutants, the four survivors proved (`make mutant-proofs`) | fn_lane_fc, function_ptr_m1, proofs_free | 101a48b, 0055fab, 5de82d9 |
+| Function checks, chip, new scheduler | as above | bench 18 of 18 (before the new cases), 99.30% lines, 98.06% branches, mutants 28 of 30 and 18 of 20; the lane's 30 of 30 and 20 of 20 and 100% of lines (lane_so_1) | function_ptr_1, lane_so_1 | a652d14 |
 | Four-state reset | no control output unknown | 206 ports over 1,199 cycles, none unknown | `scripts/four_state.sh` in clean_1 | a24035c |
 | Flat timing, both levels | setup and hold met | setup +0.041 ns, hold +0.037 ns, FLAT PASS | final_c | d8a3dd9 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks); chip SIGNOFF OPEN, 29 checks pass, routing:top_layer open | clean_1 | a24035c |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks, 6 not applicable); chip not signed off: clean_2 not yet through the post-route chain, and clean_1, on the old scheduler, SIGNOFF OPEN with 29 checks passing | lane_so_1, clean_1 | a652d14, a24035c |
 | `make signoff` from a clean checkout | one invocation, both levels, every own check, within five hours | about 7.5 h in two invocations, 13 of 14 steps, the 14th passed alone after a fix | clean_1, clean_1b | a24035c |
 | CI | 20 minutes aimed at, 180 at most | 20 min 54 s, 14 of 14 steps; 22 min 51 s and 21 min 10 s on a loaded machine | ci_fast_1, ci_final_1, ci_final_2 | 4e523e6, 7144e13, 254bfa3 |
 
