@@ -1069,7 +1069,7 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - signoff.csv
    * - clean_2
      - tully_ptr
-     - make signoff on a652d14 from an empty build folder, stopped in the ECO's shift round; clock trees -0.120 ns, global route -0.97 ns (TNS -13.2), detailed route 8,439 s, then -1.21 ns setup and -0.32 ns hold extracted; the ECO's func round estimated +0.009 and +0.031 before its route
+     - make signoff on a652d14 from an empty build folder, stopped by hand in the ECO's shift round (its estimate: shift hold -0.22 to +0.030 ns); clock trees -0.120 ns, global route -0.97 ns (TNS -13.2), detailed route 8,439 s, then -1.21 ns setup and -0.32 ns hold extracted; the ECO's func round estimated +0.009 and +0.031 before its route
      - -1.21
      - -24.39
      - -0.32

@@ -38,3 +38,7 @@ Weakness
 --------
 
 At a core clock below the links' word rate, the wait cycle after each take costs capacity when both ends hold hits: at 40 MHz the bench's bursts dropped 4,107 of 12,800 hits, against 2,420 before, all of them counted. At the rated 120 MHz the scheduler keeps the full rate of both links.
+
+The bench was then cut back to the 12 runs that sign-off's design check takes (commit 4e18eb7), and config_order was added for mutant 3 (commit 89ba6e4). On an -O0 build of the bench all twelve run lines pass on a652d14, and config_order, first in the 40 MHz run, fails on a copy with mutant 3 (an unexpected 3-strip cluster word); it passed 40 of 40 seeds alone on the fixed scheduler and failed 40 of 40 on the mutant.
+
+The line bound's self-test broke the credit with ``LineMargin`` 3, which the old scheduler's two cycles of up to two takes each could overflow. With the wait cycle after each take, at most three hits are taken in those two cycles, and the proof found no counterexample within 48 cycles (run ci_check), With ``LineMargin`` 0 there was none within 48 cycles either, because the line now fills more slowly, so the self-test's broken copy uses ``LineMargin`` 0 and the search takes 64 cycles: refuted in cycle 60 from reset, in 764 s (run lb_selftest_2).

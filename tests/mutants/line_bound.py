@@ -66,7 +66,7 @@ PROOFS = {proof.name: proof for proof in [
         ["lane_history.sv", "line_models.sv", "hold_line_shape.sv"],
         boxed=CHIP_BOXED + [("models", "RM_IHPSG13_1P_64x64_c2_bm_bist")],
         reset="u_chip.core_rst_n", assumed={"scan_en": 0, "test_mode": 0}, claim="u_invariant.within_line",
-        search_cycles=48, seconds=1200, given="a lane result only seven cycles after a hit on its input",
+        search_cycles=64, seconds=1800, given="a lane result only seven cycles after a hit on its input",
         shown=["u_chip.u_cluster.count", "u_chip.u_scheduler.in_flight", "u_chip.u_scheduler.line_room",
                "u_chip.hit_a_take", "u_chip.hit_b_take", "u_chip.fifo_a_word", "u_chip.fifo_b_word",
                "u_chip.res_valid"]),
@@ -79,7 +79,7 @@ BREAKS = [
           "      stage7_paired <= paired;\n", "stage 7 paired without a hit"),
     Break("hold_line", "hit_scheduler.sv",
           "  localparam int LineMargin = 4;\n",
-          "  localparam int LineMargin = 3;\n", "LineMargin 3"),
+          "  localparam int LineMargin = 0;\n", "LineMargin 0"),
 ]
 
 DECLARATION = re.compile(r"(input|output|inout)\s+(?:(?:logic|wire)\s*)?((?:\[[^\]]+\]\s*)*)(\w+)")

@@ -12,7 +12,7 @@ The design is **not signed off**, and release 1.0 is not declared.
 
 - The hit scheduler now takes the two ends in time order: a hit waits while the other FIFO's head is an earlier hit that cannot be taken, and an end-B hit while the end-A head is a waiting configuration word. Before, pairs were lost with no counter behind an output stall and at a core clock slower than the links. The order of the two heads is registered, so two new hit heads wait one cycle (commits eb5941d and a652d14, `runs/scheduler_order.rst`). The bench gained the cases that showed the loss (stall_pairs, slow_core) and a directed case for the end-A wait (config_order); the first two failed on the old scheduler (run tb_pre) and all pass on the new one (tb_fix). `scan_in` is timed 0 to 4 ns after the `clk` edge in every mode again, as the interface gives, and the clock-tree stage's shift session meets its hold.
 - Both levels were rebuilt from an empty build folder with `make signoff` on commit a652d14 (run clean_2). The lane's whole sign-off passes: SIGNOFF PASS, 28 checks and 6 not applicable, recorded with `--record` (setup +0.128 ns, hold +0.028 ns, 2.474 mW; run lane_so_1, `runs/signoff.csv`).
-- The chip of clean_2 reached the post-route chain when this commit was made, and is not signed off. Setup and hold at the slow and fast corners, mode func: clock trees -0.120 ns and +0.04 ns after repair, global route -0.97 ns with no overflow, detailed route 8,439 s (clean after its first pass, then one antenna round of 137 nets), after it -1.21 ns and -0.32 ns on the extracted routes. The ECO's func round repaired to +0.009 ns and +0.031 ns on its own estimate before routing its edits, and took 4,684 s; its shift round had started. The open-net, detour, mend, hold, trim, rules and crossing stages, the GDS and the chip's sign-off did not run. The database of each finished stage is kept in the build folder.
+- The chip of clean_2 went as far as the ECO's shift round and is not signed off. Setup and hold at the slow and fast corners, mode func: clock trees -0.120 ns and +0.04 ns after repair, global route -0.97 ns with no overflow, detailed route 8,439 s (clean after its first pass, then one antenna round of 137 nets), after it -1.21 ns and -0.32 ns on the extracted routes. The ECO's func round repaired to +0.009 ns and +0.031 ns on its own estimate before routing its edits, and took 4,684 s; its shift round repaired shift hold from -0.22 ns to +0.030 ns on its estimate and was stopped during its route, to leave the machine to the final function checks. The open-net, detour, mend, hold, trim, rules and crossing stages, the GDS and the chip's sign-off did not run. The database of each finished stage is kept in the build folder.
 - The chip's last whole sign-off remains clean_1 (equal to ptr_full_c): SIGNOFF OPEN with 29 checks passing, on the RTL before the scheduler change. The row routing:top_layer has left `signoff/pending`, since the floorplan puts the signal ports on the pad cells' Metal5 terminals (trial m5_1, `runs/port_pins.rst`); the first sign-off of a rebuilt chip decides it.
 - Placement regions for the receive FIFOs and the cluster unit were tried and not adopted (`runs/chip_regions.rst`, review in `doc/design_review.rst`).
 - CI ran in 21 minutes on an idle machine (run ci_fast_1, `runs/ci_time.rst`). `make handoff` builds the hand-off views from the signed-off databases (run handoff_4 on clean_1, `runs/handoff.rst`).
