@@ -15,13 +15,14 @@ The design is **not signed off**, and release 1.0 is not declared.
 - The chip of clean_2 went as far as the ECO's shift round and is not signed off. Setup and hold at the slow and fast corners, mode func: clock trees -0.120 ns and +0.04 ns after repair, global route -0.97 ns with no overflow, detailed route 8,439 s (clean after its first pass, then one antenna round of 137 nets), after it -1.21 ns and -0.32 ns on the extracted routes. The ECO's func round repaired to +0.009 ns and +0.031 ns on its own estimate before routing its edits, and took 4,684 s; its shift round repaired shift hold from -0.22 ns to +0.030 ns on its estimate and was stopped during its route, to leave the machine to the final function checks. The open-net, detour, mend, hold, trim, rules and crossing stages, the GDS and the chip's sign-off did not run. The database of each finished stage is kept in the build folder.
 - The chip's last whole sign-off remains clean_1 (equal to ptr_full_c): SIGNOFF OPEN with 29 checks passing, on the RTL before the scheduler change. The row routing:top_layer has left `signoff/pending`, since the floorplan puts the signal ports on the pad cells' Metal5 terminals (trial m5_1, `runs/port_pins.rst`); the first sign-off of a rebuilt chip decides it.
 - Placement regions for the receive FIFOs and the cluster unit were tried and not adopted (`runs/chip_regions.rst`, review in `doc/design_review.rst`).
-- CI ran in 21 minutes on an idle machine (run ci_fast_1, `runs/ci_time.rst`). `make handoff` builds the hand-off views from the signed-off databases (run handoff_4 on clean_1, `runs/handoff.rst`).
+- CI ran in 21 minutes on an idle machine before this pass (run ci_fast_1, `runs/ci_time.rst`). With the three new bench cases, the bench's one generated C++ file compiles for about 50 minutes instead of 18: run ci_check (commit 4e18eb7, a loaded machine) took 63 minutes and passed 13 of 14 steps, the line bound self-test that commit abbbd1e mends being the 14th. Run ci_final3 on abbbd1e, on an idle machine, passed the line bound and mutant proofs, the unit tests and the flow steps, and its function runs were still compiling the bench after 51 minutes when this commit was made. `make handoff` builds the hand-off views from the signed-off databases (run handoff_4 on clean_1, `runs/handoff.rst`).
 
 Open, in the order of the work left:
 
 - The chip of clean_2 through the post-route chain, GDS and sign-off, then `make handoff`, the bus plan's tables and the bonding list from its databases. Which post-route stages no longer change anything is not yet measured.
 - Setup margin at the chip: the worst paths after the detailed route are the cluster unit's, and the ECO rounds carry the closure.
 - `make signoff` from a clean checkout in one invocation within five hours. In clean_2 the chip alone took 4 min to placement, 11 min for the clock trees, 8 min for the global route, 141 min for the detailed route and 78 min for the ECO's func round, on a machine shared with the bench builds.
+- CI within 30 minutes again: the bench's compile time has grown with the new cases.
 - `signoff run --release` has not been run at either level.
 
 Known weaknesses:
