@@ -2,6 +2,10 @@
 
   typedef bit [47:0] word_list_t [$];
 
+  // Every for loop with a begin-end body carries unroll_disable: the simulator's compiler unrolls loops of up to
+  // 64 passes, and each pass then holds a copy of every task that the body calls (the calibration loop
+  // of slow_core alone gave 27 MB of C++).
+
   // streams of words, one word every 60 ns
 
   task automatic send_stream(int e, word_list_t words, real start);
@@ -101,6 +105,7 @@
           charges[1] = -1;
         end
         for (int i = 0; i < 2; i++) begin
+          /*verilator unroll_disable*/
           if (charges[i] < 0) begin
             charges[0] = random_range(50, 126);
             charges[1] = real_side_charge(strips[1], charges[0]);
@@ -116,6 +121,7 @@
         strips[2] = 2 * centre - strips[1];
         charges[0] = random_range(80, 126);
         for (int i = 1; i < 3; i++) begin
+          /*verilator unroll_disable*/
           charges[i] = -1;
           if (random_value() % 10 < 3)
             charges[i] = ghost_side_charge(strips[i], charges[0]);
@@ -125,6 +131,7 @@
       end
     endcase
     for (int i = 0; i < size; i++) begin
+      /*verilator unroll_disable*/
       pair_words(strips[i], event_time + 24'(random_range(-window * 15 / 100, window * 15 / 100)),
                  random_range(-window * 8 / 10, window * 8 / 10), charges[i], word_a, word_b);
       words_a.push_back(word_a);
@@ -197,10 +204,12 @@
     send_streams(words_a, words_b, start);
     links_wait();
     for (int e = 0; e < 2; e++) begin
+      /*verilator unroll_disable*/
       first[e] = -1;
       last[e] = -1;
     end
     for (int i = word_value.size() - 2 * slots; i < word_value.size(); i++) begin
+      /*verilator unroll_disable*/
       if (first[word_end[i]] < 0 || word_first[i] < word_first[first[word_end[i]]])
         first[word_end[i]] = i;
       if (last[word_end[i]] < 0 || word_done[i] > word_done[last[word_end[i]]])
@@ -218,6 +227,7 @@
     settle();
 
     for (int e = 0; e < 2; e++) begin
+      /*verilator unroll_disable*/
       span[e] = word_done[last[e]] - word_first[first[e]] + 10.0;
       rate[e] = 1000.0 * (slots - dropped[e]) / span[e];
       $display("link %s: %0d hits in %0.1f ns, %0d dropped, %0.3f M hits/s accepted", e == END_A ? "A" : "B", slots,
@@ -386,6 +396,7 @@
 
     // partial words at nearly the same time on both links, so that events meet in one cycle
     for (int trial = 0; trial < 16; trial++) begin
+      /*verilator unroll_disable*/
       start = $realtime + 40.0 + 0.6 * trial;
       fork
         begin
@@ -502,6 +513,7 @@
     link_wait(END_A);
     #200.0;
     for (int k = 0; k < 40; k++) begin
+      /*verilator unroll_disable*/
       words_b.push_back(make_hit(END_B, 24 + 2 * (k % 4), t + 24'(1100 * (k / 4) + random_range(-400, 400)), random_range(20, 60)));
       if (k % 2 == 0)
         words_a.push_back(config_word(2'b11, {3'b000, 1'b1, 6'(24 + 2 * (k % 4)), 2'(k % 4)}, 16'h0, next_tag));
@@ -524,6 +536,7 @@
 
     // FRAMING saturation, with every byte on both links starting a word that the next byte cuts short
     for (int round = 0; round < 2; round++) begin
+      /*verilator unroll_disable*/
       for (int e = 0; e < 2; e++)
         for (int i = 0; i < (round == 0 ? 33000 : 20); i++)
           link_raw(e, 1'b1, 8'(random_value()));
@@ -563,6 +576,7 @@
   task automatic drain_strip(int strip, bit [23:0] t);
     int entries;
     for (int e = 0; e < 2; e++) begin
+      /*verilator unroll_disable*/
       entries = model.pending_entries(e, strip);
       for (int i = 0; i < entries; i++)
         void'(link_word(1 - e, make_hit(1 - e, strip, t, random_range(10, 60))));
@@ -615,7 +629,9 @@
     settle();
 
     for (int state = 0; state < 3; state++) begin
+      /*verilator unroll_disable*/
       for (int order = 0; order < 4; order++) begin
+        /*verilator unroll_disable*/
         strip = 3 + 16 * order + 4 * state;
         closest_case(order / 2, order % 2, state, strip);
       end
@@ -626,6 +642,7 @@
 
     // a hit in the pipeline across frame_sync, then hits that waited in the FIFOs
     for (int variant = 0; variant < 2; variant++) begin
+      /*verilator unroll_disable*/
       frame_flush();
       #200.0;
       t = timestamp_at($realtime);
@@ -659,6 +676,7 @@
     // pulser: both ends on one strip at the full rate
     start = $realtime + 200.0;
     for (int k = 0; k < 120; k++) begin
+      /*verilator unroll_disable*/
       pair_words(33, timestamp_at(start + 60.0 * k - 100.0), random_range(-500, 500), random_range(40, 120), word_a, word_b);
       words_a.push_back(word_a);
       words_b.push_back(word_b);
@@ -678,6 +696,7 @@
     words_b.delete();
     start = $realtime + 200.0;
     for (int k = 0; k < 400; k++) begin
+      /*verilator unroll_disable*/
       pair_words(random_range(16, 31), timestamp_at(start + 60.0 * k - 100.0), random_range(-500, 500),
                  random_range(40, 120), word_a, word_b);
       words_a.push_back(word_a);
@@ -704,9 +723,11 @@
     reg_read(12'h016);
     settle();
     for (int e = 0; e < 2; e++) begin
+      /*verilator unroll_disable*/
       t0 = 1.0e12;
       t1 = 0.0;
       for (int i = first; i <= last; i++) begin
+        /*verilator unroll_disable*/
         if (word_end[i] != e)
           continue;
         if (word_first[i] < t0)
@@ -750,10 +771,12 @@
     int sum_charge;
     int sum_moment;
     for (int attempt = 0; attempt < 10000; attempt++) begin
+      /*verilator unroll_disable*/
       charges.delete();
       sum_charge = 0;
       sum_moment = 0;
       for (int i = 0; i < n; i++) begin
+        /*verilator unroll_disable*/
         charges.push_back(random_range(30, 120));
         sum_charge += charges[i];
         sum_moment += i * charges[i];
@@ -780,6 +803,7 @@
 
     setup_strips(0, 63);
     for (int s = 30; s < 40; s++) begin
+      /*verilator unroll_disable*/
       write_fixed_record(s, END_A, 16'h1000, 8'h40);
       write_fixed_record(s, END_B, 16'h1000, 8'h40);
     end
@@ -791,6 +815,7 @@
     write_fixed_record(60, END_B, 16'hFFFF, 8'h40);
     foreach (high_ghosts[i]) begin
       for (int e = 0; e < 2; e++) begin
+        /*verilator unroll_disable*/
         write_fixed_record(high_strips[i], e, 16'h1000, high_ghosts[i]);
         write_fixed_record(high_strips[i] + 1, e, 16'h1000, 8'h10);
       end
@@ -805,6 +830,7 @@
 
     // a ghost and its neighbour completing together on both sides of the lane boundary
     for (int variant = 0; variant < 4; variant++) begin
+      /*verilator unroll_disable*/
       t = timestamp_at($realtime);
       void'(link_word(END_B, make_hit(END_B, 15, t + 24'd100, variant < 2 ? 50 : 4)));
       void'(link_word(END_A, make_hit(END_A, 16, t - 24'd100, variant < 2 ? 4 : 50)));
@@ -834,6 +860,7 @@
 
     // centroids that fall on half a quarter strip round up
     for (int trial = 0; trial < 3; trial++) begin
+      /*verilator unroll_disable*/
       half_centroid_charges(2, charges);
       send_event('{30 + trial, 31 + trial}, charges, timestamp_at($realtime), '{20, -20});
       half_centroid_charges(3, charges);
@@ -846,6 +873,7 @@
     strips = '{32, 33};
     charges = '{80, 60};
     for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
       pair_words(strips[i], t + 24'(i * 1000) + 24'd50000, 0, charges[i], word_a, word_b);
       void'(link_word(END_A, word_a));
       void'(link_word(END_B, word_b));
@@ -853,6 +881,7 @@
     links_wait();
     #800.0;
     for (int i = 0; i < 2; i++) begin
+      /*verilator unroll_disable*/
       pair_words(strips[i] + 4, t + 24'(i * 1001) + 24'd90000, 0, charges[i], word_a, word_b);
       void'(link_word(END_A, word_a));
       void'(link_word(END_B, word_b));
@@ -865,6 +894,7 @@
     // ghost thresholds above one half, with the neighbour at the limit and just past it
     foreach (high_ghosts[i]) begin
       for (int trial = 0; trial < 4; trial++) begin
+        /*verilator unroll_disable*/
         ghost_charge = random_range(4, 60);
         limit = (ghost_charge * 256) / int'(high_ghosts[i]);
         near_charge = limit + (trial % 2);
@@ -882,6 +912,7 @@
 
     // unequal records at the two ends: the completing end's record counts
     for (int order = 0; order < 4; order++) begin
+      /*verilator unroll_disable*/
       t = timestamp_at($realtime);
       if (order % 2 == 0)
         void'(link_word(END_A, make_hit(END_A, 50, t - 24'd200, 15)));
@@ -941,6 +972,7 @@
 
     setup_strips(0, 63);
     for (int s = 20; s < 24; s++) begin
+      /*verilator unroll_disable*/
       write_fixed_record(s, END_A, 16'h1000, 8'h40);
       write_fixed_record(s, END_B, 16'h1000, 8'h40);
     end
@@ -950,6 +982,7 @@
       set_window(16'(windows[w]), 16'd10000);
       settle();
       for (int trial = 0; trial < 480; trial++) begin
+        /*verilator unroll_disable*/
         t = timestamp_at($realtime) + 24'(random_range(0, 100000));
         k = steps[trial % 15];
         case ((trial / 15) % 4)
@@ -996,6 +1029,7 @@
     ends = '{END_A, END_B, END_A, END_A, END_A, END_B};
     strips = '{first, first + 6, first + 4, first + 4, first + 4, first + 4};
     for (int i = 0; i < 6; i++) begin
+      /*verilator unroll_disable*/
       if (i == 5)
         #1000.0;
       void'(link_word(ends[i], make_hit(ends[i], strips[i], times[i], random_range(20, 60))));
@@ -1019,7 +1053,9 @@
 
     // three old heads ahead of the partner
     for (int variant = 0; variant < 2; variant++) begin
+      /*verilator unroll_disable*/
       for (int i = 3; i >= 1; i--) begin
+        /*verilator unroll_disable*/
         void'(link_word(END_A, make_hit(END_A, 37, timestamp_at($realtime), 20 + i)));
         link_wait(END_A);
         #1000.0;
@@ -1040,6 +1076,7 @@
 
     // the horizon follows the later bus time, and every strip of the lane gets its turn
     for (int lane = 0; lane < 4; lane++) begin
+      /*verilator unroll_disable*/
       setup_strips(16 * lane, 16 * lane + 6);
       settle();
       t = timestamp_at($realtime);
@@ -1051,6 +1088,7 @@
 
     // a noisy end: unpaired hits inside the horizon ahead of partners
     for (int trial = 0; trial < 30; trial++) begin
+      /*verilator unroll_disable*/
       noisy_end = (trial % 5 == 4) ? END_B : END_A;
       quiet_end = 1 - noisy_end;
       noise = random_range(0, 3);
@@ -1150,6 +1188,7 @@
 
     // lane 3: three unpaired hits 10 us apart, then an event 10 us later
     for (int i = 0; i < 3; i++) begin
+      /*verilator unroll_disable*/
       wait_until(mark + 172000.0 + 10000.0 * i);
       void'(link_word(END_A, make_hit(END_A, 55, timestamp_at($realtime), 25 + i)));
     end
@@ -1161,6 +1200,7 @@
     // pairs across the time wrap, two of them with their hits on both sides of it
     start = mark + 215000.0 - 60.0 * 25 + 100.0;
     for (int k = 0; k < 50; k++) begin
+      /*verilator unroll_disable*/
       mean = timestamp_at(start + 60.0 * k - 100.0);
       diff = random_range(-900, 900);
       if (k == 25) begin
@@ -1245,6 +1285,7 @@
     t_preload_a = t + 24'd2000;
     t_preload_b = t + 24'd5000;
     for (int i = 0; i < 16; i++) begin
+      /*verilator unroll_disable*/
       b_strip[i] = (i < 8) ? 2 * i : 32 + 2 * (i - 8);
       void'(link_word(END_A, make_hit(END_A, b_strip[i], t_preload_a + 24'(100 * i), 40)));
     end
@@ -1260,6 +1301,7 @@
     charges = '{110, 8, 100, 70, 60};
     diffs = '{100, -200, 50, -50, 0};
     for (int i = 0; i < 5; i++) begin
+      /*verilator unroll_disable*/
       pair_words(strips[i], t + 24'(10 * i), diffs[i], charges[i], word_a, word_b);
       void'(link_word(END_A, word_a));
       void'(link_word(END_B, word_b));
@@ -1267,6 +1309,7 @@
 
     // overflow words, seen afterwards only through their answers, pairs and the counters
     for (int i = 0; i < 6; i++) begin
+      /*verilator unroll_disable*/
       overflow_a.push_back(config_packet(2'b11, {3'b000, 1'b1, 6'(40 + i), 2'b10}, 16'h0000));
       overflow_kind.push_back(1);
       model.count(DROP_OTHER, 0);
@@ -1274,6 +1317,7 @@
         uncertain_index[END_A] = overflow_a[0];
     end
     for (int i = 0; i < 16; i++) begin
+      /*verilator unroll_disable*/
       overflow_b.push_back(link_word(END_B, make_hit(END_B, b_strip[i], t_preload_a + 24'(100 * i + 100), 40)));
       model.count(DROP_HIT_B, 0);
       if (i == 0)
@@ -1305,6 +1349,7 @@
     hits_taken[END_B] = 0;
     zero_seen = 0;
     for (int i = 0; i < 16; i++) begin
+      /*verilator unroll_disable*/
       if (cluster_seen(b_strip[i], t_preload_a + 24'(100 * i + 50), released - 40000.0)) begin
         hits_taken[END_B]++;
         if (zero_seen)
@@ -1350,6 +1395,7 @@
 
     // writes with a bad check field clear no counter
     for (int i = 0; i < COUNTERS; i++) begin
+      /*verilator unroll_disable*/
       reset_word = config_word(2'b00, 12'h010 + 12'(i), 16'h0000, next_tag);
       void'(link_word(END_A, {reset_word[47:8], ~reset_word[7:0]}));
     end
@@ -1413,6 +1459,7 @@
     start = $realtime + 20.0;
     t = timestamp_at(start);
     for (int i = 0; i < 8; i++) begin
+      /*verilator unroll_disable*/
       words_a.push_back(make_hit(END_A, 8 * i, t + 24'(6000 * i), random_range(20, 60)));
       words_b.push_back(make_hit(END_B, 8 * i, t + 24'(6000 * i + 10), random_range(20, 60)));
     end
@@ -1457,6 +1504,7 @@
 
   task automatic test_stall_pairs();
     for (int s = 0; s < 64; s += 8) begin
+      /*verilator unroll_disable*/
       write_fixed_record(s, END_A, 16'h1000, 8'h40);
       write_fixed_record(s, END_B, 16'h1000, 8'h40);
     end
@@ -1504,8 +1552,11 @@
     // A calibration write keeps the configuration unit busy for about five core cycles, longer than a
     // word slot at 40 MHz, so the writes are spaced to keep FIFO A from overflowing.
     for (int s = 0; s < 64; s++) begin
+      /*verilator unroll_disable*/
       for (int e = 0; e < 2; e++) begin
+        /*verilator unroll_disable*/
         for (int f = 0; f < 4; f++) begin
+          /*verilator unroll_disable*/
           cal_write(e, s, f, f == 2 ? 16'h1000 : (f == 3 ? 16'h3C40 : 16'h0000));
           link_idle(END_A, 12);
         end
@@ -1518,10 +1569,12 @@
     total_pairs = 0;
     total_dropped = 0;
     for (int burst = 0; burst < 16; burst++) begin
+      /*verilator unroll_disable*/
       words_a.delete();
       words_b.delete();
       start = $realtime + 200.0;
       for (int k = 0; k < sent; k++) begin
+        /*verilator unroll_disable*/
         pair_words(random_range(0, 63), timestamp_at(start + 60.0 * k - 100.0), random_range(-800, 800),
                    random_range(30, 120), word_a, word_b);
         words_a.push_back(word_a);
@@ -1641,8 +1694,11 @@
 
     check_slow_core();
     for (int lane = 0; lane < 3; lane++) begin
+      /*verilator unroll_disable*/
       for (int s = 16 * lane + 15; s <= 16 * lane + 17; s++) begin
+        /*verilator unroll_disable*/
         for (int e = 0; e < 2; e++) begin
+          /*verilator unroll_disable*/
           write_fixed_record(s, e, 16'h1000, 8'h00);
           link_idle(END_A, 48);
         end
@@ -1654,6 +1710,7 @@
     // The end-B hit of strip first is sent 70 to 100 ns after the read, between the first two end-A hits.
     // The model pairs hits in the order of their last bytes, and it agrees with the chip only in this span.
     for (int trial = 0; trial < 5; trial++) begin
+      /*verilator unroll_disable*/
       first = 16 * (trial < 3 ? trial : random_range(0, 2)) + 15;
       config_order_trial(first, timestamp_at($realtime) + 24'(random_range(0, 100000)),
                          real'(random_range(70, 100)));
@@ -1685,6 +1742,7 @@
     other = 1 - reset_end;
     frame_flush();
     for (int k = 0; k < 12; k++) begin
+      /*verilator unroll_disable*/
       strips[k] = 2 * k + (trial % 2) + 24 * (k / 8);
       raw = framed_time(trial, k);
       charge = 32 + (random_value() % 32);
@@ -1731,6 +1789,7 @@
     lost = 0;
     runs = 0;
     for (int k = 0; k < 12; k++) begin
+      /*verilator unroll_disable*/
       taken[k] = cluster_seen(strips[k], pair_time[k], control_done - 2000.0);
       if (!taken[k]) begin
         lost++;
@@ -1761,6 +1820,7 @@
     bit [47:0] word_b;
     int strip;
     for (int k = 0; k < slots; k++) begin
+      /*verilator unroll_disable*/
       strip = (7 * (first_slot + k)) % 64;
       pair_words(strip, timestamp_at(start + 60.0 * k - 100.0), random_range(-700, 700), random_range(30, 120), word_a, word_b);
       words_a.push_back(word_a);
@@ -1849,6 +1909,7 @@
 
     // each link reset alone in mid-traffic, with a read right behind the write
     for (int e = 0; e < 3; e++) begin
+      /*verilator unroll_disable*/
       start = $realtime + 100.0;
       traffic(30, start, 20 + 30 * e, words_a, words_b);
       words_a[12] = config_word(2'b00, 12'h001, 16'(1 << e), next_tag);
@@ -1911,6 +1972,7 @@
         frame_sync = 1'b1;
         model.flush();
         for (int c = 0; c < 80; c++) begin
+          /*verilator unroll_disable*/
           @(posedge clk);
           if (c == 4)
             frame_sync = 1'b0;
@@ -2006,6 +2068,7 @@
 
     // the reset pulses of CONTROL are blocked, so no word around them is lost
     for (int bit_index = 0; bit_index < 3; bit_index++) begin
+      /*verilator unroll_disable*/
       words_a.delete();
       words_b.delete();
       start = $realtime + 100.0;
@@ -2077,6 +2140,7 @@
     settle();
 
     for (int e = 0; e < 2; e++) begin
+      /*verilator unroll_disable*/
       own_hit_case(e, 12);
       own_hit_case(e, 15);
       own_hit_case(e, 6);
@@ -2084,6 +2148,7 @@
     settle();
 
     for (int e = 0; e < 2; e++) begin
+      /*verilator unroll_disable*/
       other_strip_case(e, 5, 1);
       other_strip_case(e, 14, 10);
       other_strip_case(e, 9, 13);
@@ -2146,6 +2211,7 @@
     // the hit is in lane 0's input register from about 62 to 75 ns after its last byte, so the
     // resets step through 52 to 79 ns
     for (int trial = 0; trial < 24; trial++) begin
+      /*verilator unroll_disable*/
       t = timestamp_at($realtime);
       sent_at = next_posedge(END_A, $realtime + 100.0);
       reset_at = sent_at + RESET_OFFSET_NS + 1.2 * (trial - 12);
@@ -2192,6 +2258,7 @@
     settle();
 
     for (int lane = 0; lane < 4; lane++) begin
+      /*verilator unroll_disable*/
       for (int e = 0; e < 2; e++)
         first_strip_case(e, lane);
     end
@@ -2241,6 +2308,7 @@
     settle();
 
     for (int e = 0; e < 2; e++) begin
+      /*verilator unroll_disable*/
       for (int step = 0; step < 5; step++)
         free_cycle_case(e, step);
     end
@@ -2266,6 +2334,7 @@
     words_a.push_back(word_a);
     words_b.push_back(word_b);
     for (int i = 0; i < 29; i++) begin
+      /*verilator unroll_disable*/
       pair_words(2 * (i % 15), t + 24'(40 * i), random_range(-500, 500), random_range(40, 100), word_a, word_b);
       words_a.push_back(word_a);
       words_b.push_back(word_b);
@@ -2321,6 +2390,7 @@
     frame_flush();
     t = timestamp_at($realtime);
     for (int i = 0; i < 6; i++) begin
+      /*verilator unroll_disable*/
       void'(link_word(END_B, make_hit(END_B, strips_a[i], t + 24'(200 * i), random_range(20, 60))));
       void'(link_word(END_A, make_hit(END_A, strips_b[i], t + 24'(200 * i), random_range(20, 60))));
     end
@@ -2333,6 +2403,7 @@
       begin
         wait_until(next_posedge(END_A, start));
         for (int i = 0; i < 6; i++) begin
+          /*verilator unroll_disable*/
           if (i == 2) begin
             tags[0] = next_tag;
             resets[0] = config_packet(2'b00, 12'h001, 16'h0004);
@@ -2366,32 +2437,81 @@
     settle();
   endtask
 
+  // Each task is inlined into the process that calls it (Verilator), so with every test called from one
+  // process the bench compiled to one C++ function of 1.4 million lines, most of its build time. Each
+  // test therefore runs in a process of its own, which run_one starts and waits for; a process that
+  // ends a test loops back to its wait before the caller resumes.
+  event test_go;
+  int test_selected;
+  bit test_finished;
+
+`define TULLY_TEST_PROCESS(CODE, TASK) \
+  initial forever begin \
+    @(test_go); \
+    if (test_selected == CODE) begin \
+      TASK(); \
+      test_finished = 1; \
+    end \
+  end
+
+  `TULLY_TEST_PROCESS(1, test_workload)
+  `TULLY_TEST_PROCESS(2, test_registers)
+  `TULLY_TEST_PROCESS(3, test_same_strip)
+  `TULLY_TEST_PROCESS(4, test_ghosts)
+  `TULLY_TEST_PROCESS(5, test_window_edges)
+  `TULLY_TEST_PROCESS(6, test_retire)
+  `TULLY_TEST_PROCESS(7, test_retire_order)
+  `TULLY_TEST_PROCESS(8, test_epoch)
+  `TULLY_TEST_PROCESS(9, test_quiet_horizon)
+  `TULLY_TEST_PROCESS(10, test_stall)
+  `TULLY_TEST_PROCESS(11, test_link_reset)
+  `TULLY_TEST_PROCESS(12, test_resets)
+  `TULLY_TEST_PROCESS(13, test_reset_in_flight)
+  `TULLY_TEST_PROCESS(14, test_mixed)
+  `TULLY_TEST_PROCESS(15, test_test_mode)
+  `TULLY_TEST_PROCESS(16, test_retire_wrap)
+  `TULLY_TEST_PROCESS(17, test_line_reuse)
+  `TULLY_TEST_PROCESS(18, test_cluster_pause)
+  `TULLY_TEST_PROCESS(19, test_free_cycle)
+  `TULLY_TEST_PROCESS(20, test_stall_pairs)
+  `TULLY_TEST_PROCESS(21, test_slow_core)
+  `TULLY_TEST_PROCESS(22, test_config_order)
+
   task automatic run_one(string name);
+    int code;
     case (name)
-      "workload": test_workload();
-      "registers": test_registers();
-      "same_strip": test_same_strip();
-      "ghosts": test_ghosts();
-      "window_edges": test_window_edges();
-      "retire": test_retire();
-      "retire_order": test_retire_order();
-      "epoch": test_epoch();
-      "quiet_horizon": test_quiet_horizon();
-      "stall": test_stall();
-      "link_reset": test_link_reset();
-      "resets": test_resets();
-      "reset_in_flight": test_reset_in_flight();
-      "mixed": test_mixed();
-      "test_mode": test_test_mode();
-      "retire_wrap": test_retire_wrap();
-      "line_reuse": test_line_reuse();
-      "cluster_pause": test_cluster_pause();
-      "free_cycle": test_free_cycle();
-      "stall_pairs": test_stall_pairs();
-      "slow_core": test_slow_core();
-      "config_order": test_config_order();
-      default: fail($sformatf("unknown test %s", name));
+      "workload": code = 1;
+      "registers": code = 2;
+      "same_strip": code = 3;
+      "ghosts": code = 4;
+      "window_edges": code = 5;
+      "retire": code = 6;
+      "retire_order": code = 7;
+      "epoch": code = 8;
+      "quiet_horizon": code = 9;
+      "stall": code = 10;
+      "link_reset": code = 11;
+      "resets": code = 12;
+      "reset_in_flight": code = 13;
+      "mixed": code = 14;
+      "test_mode": code = 15;
+      "retire_wrap": code = 16;
+      "line_reuse": code = 17;
+      "cluster_pause": code = 18;
+      "free_cycle": code = 19;
+      "stall_pairs": code = 20;
+      "slow_core": code = 21;
+      "config_order": code = 22;
+      default: code = 0;
     endcase
+    if (code == 0) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    test_selected = code;
+    test_finished = 0;
+    -> test_go;
+    wait (test_finished);
   endtask
 
   // a run may name several tests, separated by commas, which run in that order
@@ -2399,6 +2519,7 @@
     int first;
     first = 0;
     for (int i = 0; i <= test_name.len(); i++) begin
+      /*verilator unroll_disable*/
       if (i == test_name.len() || test_name[i] == ",") begin
         run_one(test_name.substr(first, i - 1));
         first = i + 1;
