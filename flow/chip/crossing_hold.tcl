@@ -9,7 +9,9 @@ source $flow_dir/edits.tcl
 # their paths from the receive FIFO's entries 0.22 ns short of hold at the fast corner in shift (sign-off
 # run ptr_full_t). A shift session lists every hold path under the margin, pin by pin, and a func session
 # puts delay cells in front of the first input pin back from the endpoint whose func setup slack leaves
-# room for them; buffers and inverters near the slew limit are resized in the same session.
+# room for them; buffers and inverters near the slew limit are resized in the same session. Before the
+# hold cells, that session takes out delay cells on func setup paths that fail, where the hold slack
+# through each leaves room, and after them it resizes any driver near the slew limit.
 # CHIP_CROSSING_PASS is paths or insert; CHIP_STAGE names the routed database, whose
 # parasitics extract.tcl has written, CHIP_MEND_OUT the database that flow/chip/mend_route.tcl writes.
 set stage $::env(CHIP_STAGE)
@@ -64,6 +66,49 @@ close $stream
 puts "crossing hold: [llength $lines] endpoints from the shift session"
 remove_fillers
 set before [cell_states]
+late_summary crossing_hold "on $stage, extracted"
+
+# delay cells on func setup paths that fail, taken out one at a time where the hold slack through the
+# cell leaves its fast-corner delay and the margin: after the rules stage, four hold delay cells on the
+# receive FIFO's crossing into u_scheduler.in_flight left it 0.186 ns short of setup, with 0.46 ns of
+# hold slack through the first (sign-off run ptr_timing_2 on clean_2)
+set block [ord::get_db_block]
+set joined {}
+set taken 0
+for {set round 0} {$round < 8} {incr round} {
+  set cells {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+    if {[$path_end target_clk] eq "NULL" || [get_name [$path_end target_clk]] ne "clk"} continue
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} continue
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_dlygate* [get_property $cell ref_name]]} { lappend cells [get_full_name $cell] }
+    }
+  }
+  set best ""
+  set best_hold -1e9
+  foreach name [lsort -unique $cells] {
+    set hold [late_number [get_property [get_pins $name/X] slack_min]]
+    if {$hold > $best_hold} {
+      set best $name
+      set best_hold $hold
+    }
+  }
+  if {$best eq "" || $best_hold < $margin + $fast_delay + 0.05} break
+  set inst [$block findInst $best]
+  if {$inst eq "NULL"} { fail "delay cell $best is not in the database" }
+  foreach term {A X} { lappend joined [[[$inst findITerm $term] getNet] getName] }
+  puts [format "crossing hold: delay cell %s out, setup %.3f ns, hold %.3f ns through it" $best \
+    [late_number [get_property [get_pins $best/X] slack_max]] $best_hold]
+  set count [llength [$block getInsts]]
+  remove_buffers $best
+  if {[llength [$block getInsts]] != $count - 1} { fail "remove_buffers took more than $best" }
+  incr taken
+}
+puts "crossing hold: $taken delay cells off failing setup paths"
+late_summary crossing_hold "after delay cells out"
 set inserted 0
 set mended 0
 set unmended {}
@@ -106,7 +151,15 @@ foreach line $lines {
 puts "crossing hold: $inserted delay cells on $mended branches, [llength $unmended] endpoints left"
 late_summary crossing_hold "after delay cells"
 
-# buffers and inverters within 10% of the slew limit move up to size 8
+# buffers and inverters within 10% of the slew limit move up to size 8, other cells to their next drive
+proc next_size {base size} {
+  foreach larger {2 4} {
+    if {$larger <= $size} continue
+    set master [[ord::get_db] findMaster ${base}_$larger]
+    if {$master ne "NULL"} { return $master }
+  }
+  return ""
+}
 # the flow's extraction put a buf_2 on 877 um of wire just under the limit, where sign-off read 2.567 ns
 # against 2.507 (run ptr_full_t)
 set_max_transition 2.25 [current_design]
@@ -130,6 +183,12 @@ foreach line [split $text \n] {
       $inst swapMaster [[ord::get_db] findMaster sg13g2_${kind}_8]
       dict set resized [$inst getName] 1
       puts "crossing hold: $name near the slew limit, [$inst getName] from $master to sg13g2_${kind}_8"
+    } elseif {[regexp {^(sg13g2_[a-z0-9]+)_(1|2)$} $master - base size] && [set larger [next_size $base $size]] ne ""} {
+      # other cells take the next drive of the same function: a nor3_1 at 2.529 ns against 2.507
+      # (sign-off run ptr_timing_2 on clean_2)
+      $inst swapMaster $larger
+      dict set resized [$inst getName] 1
+      puts "crossing hold: $name near the slew limit, [$inst getName] from $master to [$larger getName]"
     } else {
       puts "crossing hold: $name near the slew limit, driver [$inst getName] ($master) left"
     }
@@ -137,6 +196,6 @@ foreach line [split $text \n] {
 }
 puts "crossing hold: [dict size $resized] drivers resized for slew"
 late_summary crossing_hold "after resizing"
-lassign [unroute_changed $before {}] changed unrouted
+lassign [unroute_changed $before $joined] changed unrouted
 puts "crossing hold: [llength $changed] cells new, resized or moved, $unrouted nets routed again"
 write_edits_and_guides $out
