@@ -1069,13 +1069,73 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - signoff.csv
    * - clean_2
      - tully_ptr
-     - make signoff on a652d14 from an empty build folder, stopped by hand in the ECO's shift round (its estimate: shift hold -0.22 to +0.030 ns); clock trees -0.120 ns, global route -0.97 ns (TNS -13.2), detailed route 8,439 s, then -1.21 ns setup and -0.32 ns hold extracted; the ECO's func round estimated +0.009 and +0.031 before its route
-     - -1.21
-     - -24.39
-     - -0.32
+     - make signoff on a652d14 from an empty build folder, the chip's chain resumed on 3ac16a6 from the saved ECO func database and run to GDS (GDS FINISH PASS); the flow's own figures for every stage are in clean_2.rst
+     - -0.19
+     - -0.20
+     - +0.04
      - 0
      - 0 (router)
      - not recorded
+     - clean_2.rst
+   * - lane_so_2
+     - tully_lane
+     - whole sign-off on 3ac16a6 beside the chip's routing: ERROR in bench, the bench's compile not ended after 60 minutes; stopped by hand
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ci_time.rst
+   * - tb_split_1
+     - bench
+     - the bench with a process per test and no unrolled loops: compile 2 min 56 s at -O1 with three jobs, largest file 11 MB against 99 MB; the twelve run logs equal the old bench's
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ci_time.rst
+   * - lane_so_3
+     - tully_lane
+     - whole sign-off with --record on 422f191: SIGNOFF PASS, 28 checks, bench 15 of 15, mutants 30 of 30 and 20 of 20, lines 100%, branches 98.52%, setup +0.128, hold +0.028, 2.474 mW (figures equal lane_so_1's)
+     - +0.128
+     - 0
+     - +0.028
+     - not run
+     - 0
+     - not recorded
+     - signoff.csv
+   * - ptr_timing_2
+     - tully_ptr
+     - signoff --only timing on clean_2's 9_final: setup -0.186 on the FIFO B crossing into u_scheduler.in_flight, shift hold -0.132 at u_config.word[0], slew 2.529 ns at a nor3_1
+     - -0.186
+     - -0.199
+     - -0.132 (shift)
+     - not run
+     - not run
+     - not recorded
+     - clean_2.rst
+   * - ptr_so_2
+     - tully_ptr
+     - whole sign-off of clean_2 on 422f191 (no --record): SIGNOFF FAIL, 28 checks pass (drc, lvs, routing, bench 18 of 18, gatesim 24 of 24, lines 99.30%, branches 97.82%, mutants 29 of 30 and 18 of 20, IR VDD 0.94%, 79.1 mW); slack and electrical fail as in ptr_timing_2, record against clean_1's figures
+     - -0.186
+     - -0.199
+     - -0.132 (shift)
+     - 0
+     - 0
+     - not recorded
      - README (status)
+   * - crossing_x1
+     - tully_ptr
+     - the changed crossing-hold stage on a copy of clean_2's 9_rules, then signoff --only timing: setup +0.003, no slew miss, shift hold -0.132 at u_config.word[0] and [1] left
+     - +0.003
+     - 0
+     - -0.132 (shift)
+     - not run
+     - 0 (router)
+     - not recorded
+     - clean_2.rst
 
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run chip_cross_t). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run clean_2). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

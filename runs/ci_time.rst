@@ -109,3 +109,10 @@ Not checked
 Run ci_final_1 repeated the check on commit 7144e13, which carries the board-like reset of the bench and the flow changes of this pass, in a fresh clone beside the lock with an empty HOME, while the chip's ECO ran at low priority and two gate-level simulations ran beside it (load 12 to 16): 14 passed, 0 failed, 22 min 51 s. function_ptr took 1,371 s, function_lane 1,299 s and the mutant proofs 935 s.
 
 Run ci_final_2 repeated it once more on commit 254bfa3, after the bench's last change, in the same way with the chip's ECO at low priority beside it (load about 8 to 10 at the start): 14 passed, 0 failed, 21 min 10 s.
+
+Bench compile, run tb_split_1
+-----------------------------
+
+Sign-off run lane_so_2 failed its bench check: the bench's compile had not ended after 60 minutes (the check's time-out at the lane's patience of 3), on a machine that was routing the chip at twelve threads beside it. Every test was inlined into the one process that called it, so the generated C++ held one coroutine of 1.4 million lines (99 MB). The calibration loop of slow_core, unrolled by the simulator's compiler, gave 27 MB of it.
+
+Each test now runs in a process of its own, which ``run_one`` starts through an event and waits for, and every ``for`` loop with a begin-end body carries ``unroll_disable`` (commit 422f191). The largest generated file is 11 MB (test_registers), and the build at sign-off's settings (``-O1``, three make jobs) took 2 min 56 s on the same loaded machine (run tb_split_1). The twelve runs' logs equal those of the previous bench line for line, apart from the simulator's run-time report. Run lane_so_3 then passed every check of the lane's sign-off. CI has not been timed with this bench.
