@@ -37,8 +37,13 @@ if {$pass eq "paths"} {
   }
   puts "crossing hold on $stage, shift, extracted"
   report_worst_slack -min
+  # several paths to each endpoint, each by its own pins: with only the worst one listed, the delay cell
+  # went on one input of an a21oi and the path through its other input, from u_fifo_a.entries[7][0], was
+  # left 0.132 ns short of hold at u_config.word[0] (sign-off run crossing_x1 on clean_2); a later path
+  # whose pins meet a branch already mended is skipped in the insert pass
   set lines {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 10 \
+                      -unique_paths_to_endpoint -slack_max $margin] {
     set pins {}
     foreach point [get_property $path_end points] {
       lappend pins [get_full_name [get_property $point pin]]
