@@ -3,9 +3,13 @@ module hit_scheduler (
   input  logic        rst_n,
   input  logic [47:0] fifo_a_word,
   input  logic        fifo_a_valid,
+  input  logic [47:0] fifo_a_next_word,
+  input  logic        fifo_a_next_valid,
   output logic        fifo_a_pop,
   input  logic [47:0] fifo_b_word,
   input  logic        fifo_b_valid,
+  input  logic [47:0] fifo_b_next_word,
+  input  logic        fifo_b_next_valid,
   output logic        fifo_b_pop,
   output logic        hit_a_take,
   output logic        hit_b_take,
@@ -43,20 +47,37 @@ module hit_scheduler (
   logic        hit_b;
   logic        other_a;
   logic        other_b;
+  logic        word_a;
+  logic        word_b;
   logic        stop;
   logic        ready_a;
   logic        ready_b;
-  logic [23:0] time_b_minus_a;
-  logic        a_earlier_now;
-  logic        b_earlier_now;
-  logic        a_earlier_last;
-  logic        b_earlier_last;
-  logic        kept_a;
-  logic        kept_b;
+  logic [1:0]  order_heads;
+  logic [1:0]  order_next_a;
+  logic [1:0]  order_next_b;
+  logic [1:0]  order_nexts;
+  logic [1:0]  order_heads_last;
+  logic [1:0]  order_next_a_last;
+  logic [1:0]  order_next_b_last;
+  logic [1:0]  order_nexts_last;
+  logic        head_a_seen;
+  logic        head_b_seen;
+  logic        next_a_seen;
+  logic        next_b_seen;
+  logic        next_a_hit;
+  logic        next_b_hit;
+  logic        popped_a;
+  logic        popped_b;
+  logic        known_a;
+  logic        known_b;
+  logic [1:0]  order;
   logic        order_wait;
   logic        a_earlier;
   logic        b_earlier;
-  logic        cfg_wait_a;
+  logic        lead_a;
+  logic        lead_b;
+  logic        behind_a_later;
+  logic        behind_b_later;
   logic        want_a;
   logic        want_b;
   logic        contest;
@@ -83,6 +104,8 @@ module hit_scheduler (
   assign hit_b = fifo_b_valid && (fifo_b_word[47:46] == 2'b00);
   assign other_a = fifo_a_valid && fifo_a_word[47];
   assign other_b = fifo_b_valid && (fifo_b_word[47:46] != 2'b00);
+  assign word_a = fifo_a_valid && (fifo_a_word[47:46] != 2'b00);
+  assign word_b = other_b;
 
   // calibration slots take priority over hits of their end
   assign cal_grant_a = cal_req && !cal_end;
@@ -95,39 +118,83 @@ module hit_scheduler (
   assign ready_b = hit_b && !stop && !rx_b_reset_req && !cal_grant_b
                    && !lane_last_1[lane_b] && !lane_last_2[lane_b];
 
-  // time order of the two heads: a difference of two timestamps is a signed 24-bit number; at equal
-  // timestamps, and at a difference of exactly half the range, neither head is earlier
-  assign time_b_minus_a = fifo_b_word[39:16] - fifo_a_word[39:16];
-  assign a_earlier_now = !time_b_minus_a[23] && (time_b_minus_a != 24'd0);
-  assign b_earlier_now = time_b_minus_a[23] && (time_b_minus_a != 24'h800000);
+  // time order of two hit words, {a earlier, b earlier}: a difference of two timestamps is a signed
+  // 24-bit number; at equal timestamps, and at a difference of exactly half the range, neither is earlier
+  function automatic logic [1:0] time_order(input logic [23:0] time_a, input logic [23:0] time_b);
+    logic [23:0] difference;
+    difference = time_b - time_a;
+    return {!difference[23] && (difference != 24'd0), difference[23] && (difference != 24'h800000)};
+  endfunction
 
-  // the order is registered to keep the subtraction out of the take loop, so it holds only while both
-  // heads are the ones of the previous cycle; two hit heads of unknown order both wait a cycle
+  assign order_heads = time_order(fifo_a_word[39:16], fifo_b_word[39:16]);
+  assign order_next_a = time_order(fifo_a_next_word[39:16], fifo_b_word[39:16]);
+  assign order_next_b = time_order(fifo_a_word[39:16], fifo_b_next_word[39:16]);
+  assign order_nexts = time_order(fifo_a_next_word[39:16], fifo_b_next_word[39:16]);
+
+  // The orders of the two heads and the words behind them are registered to keep the subtractions out
+  // of the take loop. A head of this cycle is last cycle's head, or after a pop last cycle's second
+  // word, so its order is known if that word was in the FIFO then. Two hit heads of unknown order both
+  // wait a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_earlier_last <= 1'b0;
-      b_earlier_last <= 1'b0;
-      kept_a <= 1'b0;
-      kept_b <= 1'b0;
+      order_heads_last <= 2'b00;
+      order_next_a_last <= 2'b00;
+      order_next_b_last <= 2'b00;
+      order_nexts_last <= 2'b00;
+      head_a_seen <= 1'b0;
+      head_b_seen <= 1'b0;
+      next_a_seen <= 1'b0;
+      next_b_seen <= 1'b0;
+      next_a_hit <= 1'b0;
+      next_b_hit <= 1'b0;
+      popped_a <= 1'b0;
+      popped_b <= 1'b0;
     end else begin
-      a_earlier_last <= a_earlier_now;
-      b_earlier_last <= b_earlier_now;
-      kept_a <= fifo_a_valid && !fifo_a_pop;
-      kept_b <= fifo_b_valid && !fifo_b_pop;
+      order_heads_last <= order_heads;
+      order_next_a_last <= order_next_a;
+      order_next_b_last <= order_next_b;
+      order_nexts_last <= order_nexts;
+      head_a_seen <= fifo_a_valid;
+      head_b_seen <= fifo_b_valid;
+      next_a_seen <= fifo_a_next_valid;
+      next_b_seen <= fifo_b_next_valid;
+      next_a_hit <= fifo_a_next_valid && (fifo_a_next_word[47:46] == 2'b00);
+      next_b_hit <= fifo_b_next_valid && (fifo_b_next_word[47:46] == 2'b00);
+      popped_a <= fifo_a_pop;
+      popped_b <= fifo_b_pop;
     end
   end
 
-  assign order_wait = hit_a && hit_b && !(kept_a && kept_b);
-  assign a_earlier = kept_a && kept_b && a_earlier_last;
-  assign b_earlier = kept_a && kept_b && b_earlier_last;
+  assign known_a = popped_a ? next_a_seen : head_a_seen;
+  assign known_b = popped_b ? next_b_seen : head_b_seen;
+  always_comb begin
+    case ({popped_a, popped_b})
+      2'b00: order = order_heads_last;
+      2'b10: order = order_next_a_last;
+      2'b01: order = order_next_b_last;
+      default: order = order_nexts_last;
+    endcase
+  end
+  assign order_wait = hit_a && hit_b && !(known_a && known_b);
+  assign a_earlier = order[1];
+  assign b_earlier = order[0];
 
-  // an end's hit waits while the other head is an earlier hit that is not ready in this cycle, so
-  // that the times taken from one end never run ahead of a hit still waiting in the other FIFO; an
-  // end-B hit also waits while the end-A head is a configuration word that is not taken, since the
-  // hits behind it cannot be seen. Only later hits wait, so the earlier head never waits for them.
-  assign cfg_wait_a = fifo_a_valid && (fifo_a_word[47:46] == 2'b01) && (rx_a_reset_req || cfg_busy);
-  assign want_a = ready_a && !order_wait && !(hit_b && b_earlier && !ready_b);
-  assign want_b = ready_b && !order_wait && !(hit_a && a_earlier && !ready_a) && !cfg_wait_a;
+  // The word behind an earlier head is known to be no earlier than the other head only if that end
+  // did not pop last cycle and the word was a hit then; with no word behind it, the FIFO holds nothing
+  // earlier.
+  assign behind_a_later = !fifo_a_next_valid
+                          || (!popped_a && next_a_hit && !(popped_b ? order_nexts_last[1] : order_next_a_last[1]));
+  assign behind_b_later = !fifo_b_next_valid
+                          || (!popped_b && next_b_hit && !(popped_a ? order_nexts_last[0] : order_next_b_last[0]));
+
+  // Hits are taken in time order. A head waits while the other head is a word other than a hit (a
+  // configuration, reserved or discarded word), since the hits behind it cannot be seen. It also waits
+  // while the other head is an earlier hit, unless that hit is taken in the same cycle and the word
+  // behind it is no earlier than this head.
+  assign lead_a = ready_a && !order_wait && !word_b;
+  assign lead_b = ready_b && !order_wait && !word_a;
+  assign want_a = lead_a && (!(hit_b && b_earlier) || (lead_b && behind_b_later));
+  assign want_b = lead_b && (!(hit_a && a_earlier) || (lead_a && behind_a_later));
 
   // same-lane contest: the earlier hit goes first, and at equal times the end that lost the last
   // contest

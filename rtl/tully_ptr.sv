@@ -442,37 +442,45 @@ module tully_ptr (
   // receive fifos
   wire [47:0] fifo_a_word;
   wire        fifo_a_valid;
+  wire [47:0] fifo_a_next_word;
+  wire        fifo_a_next_valid;
   wire        fifo_a_pop;
   wire [47:0] fifo_b_word;
   wire        fifo_b_valid;
+  wire [47:0] fifo_b_next_word;
+  wire        fifo_b_next_valid;
   wire        fifo_b_pop;
 
   word_fifo u_fifo_a (
-    .wr_clk   (rx_a_link_clk),
-    .wr_rst_n (rx_a_rst_n),
-    .wr_valid (rx_a_wr_valid),
-    .wr_word  (rx_a_wr_word),
-    .wr_full  (rx_a_wr_full),
-    .clk      (clk_core),
-    .rst_n    (core_rst_n),
-    .rd_clear (rx_a_clear),
-    .rd_pop   (fifo_a_pop),
-    .rd_valid (fifo_a_valid),
-    .rd_word  (fifo_a_word)
+    .wr_clk        (rx_a_link_clk),
+    .wr_rst_n      (rx_a_rst_n),
+    .wr_valid      (rx_a_wr_valid),
+    .wr_word       (rx_a_wr_word),
+    .wr_full       (rx_a_wr_full),
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .rd_clear      (rx_a_clear),
+    .rd_pop        (fifo_a_pop),
+    .rd_valid      (fifo_a_valid),
+    .rd_word       (fifo_a_word),
+    .rd_next_valid (fifo_a_next_valid),
+    .rd_next_word  (fifo_a_next_word)
   );
 
   word_fifo u_fifo_b (
-    .wr_clk   (rx_b_link_clk),
-    .wr_rst_n (rx_b_rst_n),
-    .wr_valid (rx_b_wr_valid),
-    .wr_word  (rx_b_wr_word),
-    .wr_full  (rx_b_wr_full),
-    .clk      (clk_core),
-    .rst_n    (core_rst_n),
-    .rd_clear (rx_b_clear),
-    .rd_pop   (fifo_b_pop),
-    .rd_valid (fifo_b_valid),
-    .rd_word  (fifo_b_word)
+    .wr_clk        (rx_b_link_clk),
+    .wr_rst_n      (rx_b_rst_n),
+    .wr_valid      (rx_b_wr_valid),
+    .wr_word       (rx_b_wr_word),
+    .wr_full       (rx_b_wr_full),
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .rd_clear      (rx_b_clear),
+    .rd_pop        (fifo_b_pop),
+    .rd_valid      (fifo_b_valid),
+    .rd_word       (fifo_b_word),
+    .rd_next_valid (fifo_b_next_valid),
+    .rd_next_word  (fifo_b_next_word)
   );
 
   // hit scheduler
@@ -493,32 +501,36 @@ module tully_ptr (
   wire        flush_active;
 
   hit_scheduler u_scheduler (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .fifo_a_word    (fifo_a_word),
-    .fifo_a_valid   (fifo_a_valid),
-    .fifo_a_pop     (fifo_a_pop),
-    .fifo_b_word    (fifo_b_word),
-    .fifo_b_valid   (fifo_b_valid),
-    .fifo_b_pop     (fifo_b_pop),
-    .hit_a_take     (hit_a_take),
-    .hit_b_take     (hit_b_take),
-    .cfg_word_valid (cfg_word_valid),
-    .cfg_busy       (cfg_busy),
-    .bad_type       (bad_type),
-    .cal_req        (cal_req),
-    .cal_end        (cal_end),
-    .cal_grant_a    (cal_grant_a),
-    .cal_grant_b    (cal_grant_b),
-    .free_count     (free_count),
-    .hold_count     (hold_count),
-    .answer_pending (answer_pending),
-    .output_blocked (output_blocked),
-    .rx_a_reset_req (rx_a_reset_req),
-    .rx_b_reset_req (rx_b_reset_req),
-    .frame_sync     (frame_sync_seen),
-    .cfg_flush      (cfg_flush),
-    .flush_active   (flush_active)
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .fifo_a_word       (fifo_a_word),
+    .fifo_a_valid      (fifo_a_valid),
+    .fifo_a_next_word  (fifo_a_next_word),
+    .fifo_a_next_valid (fifo_a_next_valid),
+    .fifo_a_pop        (fifo_a_pop),
+    .fifo_b_word       (fifo_b_word),
+    .fifo_b_valid      (fifo_b_valid),
+    .fifo_b_next_word  (fifo_b_next_word),
+    .fifo_b_next_valid (fifo_b_next_valid),
+    .fifo_b_pop        (fifo_b_pop),
+    .hit_a_take        (hit_a_take),
+    .hit_b_take        (hit_b_take),
+    .cfg_word_valid    (cfg_word_valid),
+    .cfg_busy          (cfg_busy),
+    .bad_type          (bad_type),
+    .cal_req           (cal_req),
+    .cal_end           (cal_end),
+    .cal_grant_a       (cal_grant_a),
+    .cal_grant_b       (cal_grant_b),
+    .free_count        (free_count),
+    .hold_count        (hold_count),
+    .answer_pending    (answer_pending),
+    .output_blocked    (output_blocked),
+    .rx_a_reset_req    (rx_a_reset_req),
+    .rx_b_reset_req    (rx_b_reset_req),
+    .frame_sync        (frame_sync_seen),
+    .cfg_flush         (cfg_flush),
+    .flush_active      (flush_active)
   );
 
   // calibration

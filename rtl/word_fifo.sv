@@ -9,7 +9,9 @@ module word_fifo (
   input  logic        rd_clear,
   input  logic        rd_pop,
   output logic        rd_valid,
-  output logic [47:0] rd_word
+  output logic [47:0] rd_word,
+  output logic        rd_next_valid,
+  output logic [47:0] rd_next_word
 );
 
   logic [47:0] entries [8];
@@ -20,6 +22,7 @@ module word_fifo (
   logic [3:0]  rd_bin;
   logic [3:0]  rd_bin_next;
   logic [3:0]  rd_gray;
+  logic [3:0]  rd_gray_next;
   logic [3:0]  wr_gray_seen;
   logic        wr_accept;
 
@@ -66,6 +69,11 @@ module word_fifo (
   assign rd_valid = !rd_clear && (rd_gray != wr_gray_seen);
   assign rd_word = entries[rd_bin[2:0]];
   assign rd_bin_next = rd_bin + 4'd1;
+  assign rd_gray_next = rd_bin_next ^ (rd_bin_next >> 1);
+
+  // second word, for the scheduler's time order
+  assign rd_next_valid = rd_valid && (rd_gray_next != wr_gray_seen);
+  assign rd_next_word = entries[rd_bin_next[2:0]];
 
   // rd_clear lasts while the write side is held in reset, so both sides restart at zero
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,7 +85,7 @@ module word_fifo (
       rd_gray <= 4'd0;
     end else if (rd_pop && rd_valid) begin
       rd_bin <= rd_bin_next;
-      rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+      rd_gray <= rd_gray_next;
     end
   end
 

@@ -14,6 +14,10 @@ module config_tb;
   logic [47:0] fifo_b_word;
   logic        fifo_b_valid;
   logic        fifo_b_pop;
+  logic [47:0] fifo_a_next_word;
+  logic        fifo_a_next_valid;
+  logic [47:0] fifo_b_next_word;
+  logic        fifo_b_next_valid;
 
   logic        hit_a_take;
   logic        hit_b_take;
@@ -87,37 +91,45 @@ module config_tb;
   assign fifo_b_valid = queue_b.size() > 0;
   assign fifo_a_word = fifo_a_valid ? queue_a[0] : 48'd0;
   assign fifo_b_word = fifo_b_valid ? queue_b[0] : 48'd0;
+  assign fifo_a_next_valid = queue_a.size() > 1;
+  assign fifo_b_next_valid = queue_b.size() > 1;
+  assign fifo_a_next_word = fifo_a_next_valid ? queue_a[1] : 48'd0;
+  assign fifo_b_next_word = fifo_b_next_valid ? queue_b[1] : 48'd0;
 
   // the output queue accepts no word during a transmitter reset
   assign ans_ready = ans_valid && !tx_reset_req;
 
   hit_scheduler u_scheduler (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .fifo_a_word    (fifo_a_word),
-    .fifo_a_valid   (fifo_a_valid),
-    .fifo_a_pop     (fifo_a_pop),
-    .fifo_b_word    (fifo_b_word),
-    .fifo_b_valid   (fifo_b_valid),
-    .fifo_b_pop     (fifo_b_pop),
-    .hit_a_take     (hit_a_take),
-    .hit_b_take     (hit_b_take),
-    .cfg_word_valid (cfg_word_valid),
-    .cfg_busy       (cfg_busy),
-    .bad_type       (bad_type),
-    .cal_req        (cal_req),
-    .cal_end        (cal_end),
-    .cal_grant_a    (cal_grant_a),
-    .cal_grant_b    (cal_grant_b),
-    .free_count     (10'd512),
-    .hold_count     (6'd0),
-    .answer_pending (answer_pending),
-    .output_blocked (output_blocked),
-    .rx_a_reset_req (rx_a_reset_req),
-    .rx_b_reset_req (rx_b_reset_req),
-    .frame_sync     (frame_sync),
-    .cfg_flush      (cfg_flush),
-    .flush_active   (flush_active)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .fifo_a_word       (fifo_a_word),
+    .fifo_a_valid      (fifo_a_valid),
+    .fifo_a_next_word  (fifo_a_next_word),
+    .fifo_a_next_valid (fifo_a_next_valid),
+    .fifo_a_pop        (fifo_a_pop),
+    .fifo_b_word       (fifo_b_word),
+    .fifo_b_valid      (fifo_b_valid),
+    .fifo_b_next_word  (fifo_b_next_word),
+    .fifo_b_next_valid (fifo_b_next_valid),
+    .fifo_b_pop        (fifo_b_pop),
+    .hit_a_take        (hit_a_take),
+    .hit_b_take        (hit_b_take),
+    .cfg_word_valid    (cfg_word_valid),
+    .cfg_busy          (cfg_busy),
+    .bad_type          (bad_type),
+    .cal_req           (cal_req),
+    .cal_end           (cal_end),
+    .cal_grant_a       (cal_grant_a),
+    .cal_grant_b       (cal_grant_b),
+    .free_count        (10'd512),
+    .hold_count        (6'd0),
+    .answer_pending    (answer_pending),
+    .output_blocked    (output_blocked),
+    .rx_a_reset_req    (rx_a_reset_req),
+    .rx_b_reset_req    (rx_b_reset_req),
+    .frame_sync        (frame_sync),
+    .cfg_flush         (cfg_flush),
+    .flush_active      (flush_active)
   );
 
   calibrate u_cal_a (

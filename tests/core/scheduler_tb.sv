@@ -10,6 +10,10 @@ module scheduler_tb;
   logic [47:0] fifo_b_word;
   logic        fifo_b_valid;
   logic        fifo_b_pop;
+  logic [47:0] fifo_a_next_word;
+  logic        fifo_a_next_valid;
+  logic [47:0] fifo_b_next_word;
+  logic        fifo_b_next_valid;
   logic        hit_a_take;
   logic        hit_b_take;
   logic        cfg_word_valid;
@@ -55,6 +59,10 @@ module scheduler_tb;
   assign fifo_b_valid = queue_b.size() > 0;
   assign fifo_a_word = fifo_a_valid ? queue_a[0] : 48'd0;
   assign fifo_b_word = fifo_b_valid ? queue_b[0] : 48'd0;
+  assign fifo_a_next_valid = queue_a.size() > 1;
+  assign fifo_b_next_valid = queue_b.size() > 1;
+  assign fifo_a_next_word = fifo_a_next_valid ? queue_a[1] : 48'd0;
+  assign fifo_b_next_word = fifo_b_next_valid ? queue_b[1] : 48'd0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -193,6 +201,37 @@ module scheduler_tb;
     ok = (take_cycle.size() == 3) && (take_end[0] == 1) && (take_end[1] == 0) && (take_end[2] == 1);
     ok &= (take_cycle.size() == 3) && (take_cycle[1] - take_cycle[0] == 3) && (take_cycle[2] == take_cycle[1]);
     check(ok, "time order across the timestamp wrap");
+
+    // a later head goes with the earlier one only when the word behind that one is no earlier
+    clear_log();
+    queue_a.push_back(hit(0, 100));
+    queue_a.push_back(hit(16, 400));
+    queue_b.push_back(hit(32, 300));
+    step(2);
+    drain();
+    ok = (take_cycle.size() == 3) && (take_cycle[0] == take_cycle[1]) && (take_end[2] == 0);
+    ok &= (take_cycle.size() == 3) && (take_cycle[2] == take_cycle[1] + 1);
+    check(ok, "a later head goes with the earlier one when the word behind it is later");
+    clear_log();
+    queue_a.push_back(hit(0, 100));
+    queue_a.push_back(hit(16, 200));
+    queue_b.push_back(hit(32, 300));
+    step(2);
+    drain();
+    ok = (take_cycle.size() == 3) && (take_end[0] == 0) && (take_cycle[1] == take_cycle[0] + 1);
+    ok &= (take_cycle.size() == 3) && (take_cycle[2] == take_cycle[1]);
+    check(ok, "a later head waits while the word behind the earlier head is earlier");
+
+    // a later head waits behind a reserved word of the other end and the hit behind it
+    clear_log();
+    queue_a.push_back({2'b11, 46'd0});
+    queue_a.push_back(hit(0, 100));
+    queue_a.push_back(hit(1, 200));
+    queue_b.push_back(hit(16, 150));
+    step(2);
+    drain();
+    ok = (take_cycle.size() == 3) && (take_end[0] == 0) && (take_end[1] == 1) && (take_end[2] == 0);
+    check(ok, "a later head waits behind a reserved word of the other end");
 
     // same-lane contest goes to the earlier hit, whichever end lost the last contest
     clear_log();
