@@ -70,7 +70,7 @@
       "+test=ghosts,window_edges +seed=2",
       "+test=retire,retire_order,retire_wrap,free_cycle +seed=3",
       "+test=epoch,quiet_horizon",
-      "+test=stall_pairs,stall,cluster_pause",
+      "+test=stall_pairs,stall,cluster_pause,later_head,later_head_reserved,later_head_read",
       "+test=link_reset,line_reuse",
       "+test=resets,reset_in_flight",
       "+test=mixed,mixed +seed=4",

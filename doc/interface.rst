@@ -289,14 +289,14 @@ Hit scheduling
 
 The hit scheduler takes at most one word from each receive FIFO in each core cycle. The strip field selects the lane (strip bits 5:4) and the lane's local strip (bits 3:0). A hit is taken only when all of these hold:
 
-- its lane took no hit in the two previous cycles, and no hit of the other end is taken for the same lane in the same cycle (when two hits of equal timestamp want the same lane, the end that lost the last such contest goes first),
+- its lane took no hit in the two previous cycles, and no hit of the other end is taken for the same lane in the same cycle (when both ends want the same lane, the hit with the earlier timestamp goes first, and at equal timestamps the end that lost the last such contest),
 - the output queue and the cluster hold line have room for every result that may follow from the hits already taken (in the queue, 8 words beyond the hits in flight, the results in the hold line and a pending answer),
 - no frame flush or link reset is in progress for its end,
 - for end A, no configuration word taken earlier is still being carried out,
-- the head of the other end's FIFO is not a hit with an earlier timestamp, whether or not that hit is taken in the same cycle, and
+- the head of the other end's FIFO is not a hit with an earlier timestamp, unless that hit is taken in the same cycle and the word behind it in its FIFO is known to be a hit with a timestamp no earlier than this one, or that FIFO holds no word behind it, and
 - the head of the other end's FIFO is not a word other than a hit (a configuration word, a reserved word or a word that is discarded).
 
-Hit results therefore fill the output queue to about 503 words, while answers fill it to all 512. The timestamps are compared as they arrive, before calibration. Of two timestamps half the range apart, neither is earlier. The scheduler compares each head with the other head and with the word behind it, and uses the result in the next cycle. The order of the two heads is therefore known when each was at the head or second in its FIFO in the previous cycle, and both ends did not take a word in that cycle. Two hits whose order is not known both wait a cycle. Both ends take a hit in one cycle only at equal timestamps, since the hits behind the earlier head cannot be seen and may also be earlier than the later head. The ends are therefore taken in time order, whatever holds one of them back, and a hit is never taken while a hit with an earlier timestamp can still wait in the other FIFO, except one that has not yet reached that FIFO. Two hits on one strip may follow each other three cycles apart, in any order of ends. Hits wait only in the receive FIFOs. Once a hit is taken, its result, if any, reaches the cluster unit exactly 10 core cycles later, whichever lane it is in.
+Hit results therefore fill the output queue to about 503 words, while answers fill it to all 512. The timestamps are compared as they arrive, before calibration. Of two timestamps half the range apart, neither is earlier. The scheduler compares each head with the other head and with the word behind it, and each second word with the other, and uses the results in the next cycle. The order of the two heads is therefore known when each was at the head or second in its FIFO in the previous cycle, and two hits whose order is not known both wait a cycle. Whether the word behind an earlier head is known to be no earlier than the other head is known only when that end took no word in the previous cycle. The ends are therefore taken in time order, whatever holds one of them back, and a hit is never taken while a hit with an earlier timestamp can still wait in the other FIFO, except one that has not yet reached that FIFO. Two hits on one strip may follow each other three cycles apart, in any order of ends. Hits wait only in the receive FIFOs. Once a hit is taken, its result, if any, reaches the cluster unit exactly 10 core cycles later, whichever lane it is in.
 
 Pairing
 -------

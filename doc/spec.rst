@@ -6,7 +6,7 @@ tully-ptr pairs the hits from the two ends of 64 MCP strips and reports, for eac
 Data flow
 ---------
 
-Each receiver captures its 8-bit link on the forwarded clock, assembles 48-bit words from the frame pin and writes them into an 8-entry asynchronous FIFO. The hit scheduler takes at most one hit from each FIFO per core cycle into the core-side hit register, which is cycle 0 of the latency count. A hit stays in its FIFO while its lane has taken a hit in the two previous cycles, while the output queue and the hold line lack room for the results that may follow, during a frame flush or a reset of its link, and for end A while a configuration word is still being carried out. It also waits while the other FIFO's head is a hit with an earlier raw timestamp, taken in that cycle or not, or a word other than a hit, so that the times taken from one end never run ahead of a partner still in the other FIFO and the horizon does not pass it. The two ends take hits in the same cycle only at equal timestamps. Once in the hit register a hit never waits.
+Each receiver captures its 8-bit link on the forwarded clock, assembles 48-bit words from the frame pin and writes them into an 8-entry asynchronous FIFO. The hit scheduler takes at most one hit from each FIFO per core cycle into the core-side hit register, which is cycle 0 of the latency count. A hit stays in its FIFO while its lane has taken a hit in the two previous cycles, while the output queue and the hold line lack room for the results that may follow, during a frame flush or a reset of its link, and for end A while a configuration word is still being carried out. It also waits while the other FIFO's head is a word other than a hit, and while it is a hit with an earlier raw timestamp, unless that hit is taken in the same cycle and the word behind it is known to be no earlier, so that the times taken from one end never run ahead of a partner still in the other FIFO and the horizon does not pass it. Once in the hit register a hit never waits.
 
 At the same edge the calibration SRAM of that end latches the strip address. The calibration unit corrects the timestamp for offset and walk and launches the corrected hit, together with the strip's propagation scale and ghost threshold, on the corrected-hit bus of its end. Both buses run along the spine to all four lanes, and each lane takes the hits whose lane-select bit is set.
 

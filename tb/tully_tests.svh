@@ -1518,6 +1518,118 @@
       stall_pairs_trial(random_range(505, 510), random_range(20, 220));
   endtask
 
+  // a later head taken beside an earlier one
+
+  // End A brings five unpaired hits ahead of A1 and end B brings B1, the partner of A1, then B2 far
+  // later. B1 or B2 taken ahead of A1 moves the horizon past the entry that A1 needs, and the retire
+  // engine removes it with no counter. In variant 1 a reserved word and in variant 2 a read of WINDOW
+  // takes the place of the second hit on link A.
+  task automatic later_head_trial(int variant, int reads, int release_cycles);
+    word_list_t words_a;
+    word_list_t words_b;
+    bit [23:0] t;
+    int first;
+    int clusters;
+    bit paired;
+    real start;
+    real last_done;
+    real released;
+
+    frame_flush();
+    tx_stall = 1'b1;
+    #100.0;
+    for (int i = 0; i < reads; i++)
+      reg_read(12'h000);
+    link_wait(END_A);
+
+    start = $realtime + 20.0;
+    t = timestamp_at(start);
+    words_a.push_back(make_hit(END_A, 32, t, 20));
+    if (variant == 1) begin
+      words_a.push_back({2'b11, 46'(random_value())});
+    end else if (variant == 2) begin
+      words_a.push_back(config_word(2'b01, 12'h002, 16'h0000, next_tag));
+      next_tag++;
+    end
+    for (int strip = 33; strip <= (variant == 0 ? 36 : 35); strip++)
+      words_a.push_back(make_hit(END_A, strip, t + 24'(1000 * (strip - 32)), 20));
+    words_a.push_back(make_hit(END_A, 0, t + 24'd6000, 20));
+    for (int i = 0; i < 5; i++)
+      words_b.push_back(IDLE_SLOT);
+    words_b.push_back(make_hit(END_B, 0, t + 24'd6010, 20));
+    words_b.push_back(make_hit(END_B, 48, t + 24'd40000, 20));
+
+    first = word_value.size();
+    send_streams(words_a, words_b, start);
+    links_wait();
+    last_done = 0.0;
+    for (int i = first; i < word_value.size(); i++)
+      if (word_done[i] > last_done)
+        last_done = word_done[i];
+    wait_until(last_done + release_cycles * clk_period);
+    released = $realtime;
+    tx_stall = 1'b0;
+
+    #1000.0;
+    while ($realtime - last_tx_activity < 800.0)
+      #100.0;
+    clusters = 0;
+    foreach (cluster_archive[i])
+      if (cluster_archive[i].at > released)
+        clusters++;
+    paired = cluster_seen(0, t + 24'd6005, released);
+    $display("later head variant %0d: stall released %0d cycles after the last word, behind %0d answers: %0d cluster words",
+             variant, release_cycles, reads, clusters);
+    if (!paired)
+      fail($sformatf("variant %0d lost the pair of strip 0 at %h (%0d answers queued, released after %0d cycles)",
+                     variant, t + 24'd6005, reads, release_cycles));
+    if (clusters != 1)
+      fail($sformatf("variant %0d gave %0d cluster words after the stall, expected 1", variant, clusters));
+    settle();
+
+    for (int i = 0; i < COUNTERS; i++)
+      if (i != PAIRS && i != CLUSTERS)
+        expect_counter(i, (i == BAD_TYPE && variant == 1) ? 1 : 0);
+    expect_counter(PAIRS, 1);
+    settle();
+    expect_counter(CLUSTERS, 1);
+    settle();
+    clear_counters();
+    settle();
+  endtask
+
+  task automatic later_head_cases(int variant);
+    int strips [7] = '{0, 32, 33, 34, 35, 36, 48};
+    for (int i = 0; i < 7; i++) begin
+      /*verilator unroll_disable*/
+      for (int e = 0; e < 2; e++) begin
+        /*verilator unroll_disable*/
+        for (int f = 0; f < 4; f++)
+          cal_write(e, strips[i], f, f == 2 ? 16'h1000 : 16'h0000);
+      end
+    end
+    set_window(16'h03E8, 16'h2710);
+    clear_counters();
+    settle();
+
+    later_head_trial(variant, 505, 20);
+    later_head_trial(variant, 510, 220);
+    for (int trial = 0; trial < 3; trial++)
+      later_head_trial(variant, random_range(505, 510), random_range(20, 220));
+  endtask
+
+  task automatic test_later_head();
+    later_head_cases(0);
+  endtask
+
+  task automatic test_later_head_reserved();
+    later_head_cases(1);
+  endtask
+
+  task automatic test_later_head_read();
+    later_head_cases(2);
+  endtask
+
   task automatic check_slow_core();
     real period;
     @(posedge clk);
@@ -2476,6 +2588,9 @@
   `TULLY_TEST_PROCESS(20, test_stall_pairs)
   `TULLY_TEST_PROCESS(21, test_slow_core)
   `TULLY_TEST_PROCESS(22, test_config_order)
+  `TULLY_TEST_PROCESS(23, test_later_head)
+  `TULLY_TEST_PROCESS(24, test_later_head_reserved)
+  `TULLY_TEST_PROCESS(25, test_later_head_read)
 
   task automatic run_one(string name);
     int code;
@@ -2502,6 +2617,9 @@
       "stall_pairs": code = 20;
       "slow_core": code = 21;
       "config_order": code = 22;
+      "later_head": code = 23;
+      "later_head_reserved": code = 24;
+      "later_head_read": code = 25;
       default: code = 0;
     endcase
     if (code == 0) begin
