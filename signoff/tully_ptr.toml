@@ -52,8 +52,8 @@ reason = "outside pins, each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_fifo_a.wr_gray", "u_fifo_a.rd_gray", "u_fifo_a.rd_bin[3]", "u_fifo_b.wr_gray", "u_fifo_b.rd_gray", "u_fifo_b.rd_bin[3]", "u_out_queue.written_gray", "u_out_queue.done_gray", "u_out_queue.done_bin[9]", "u_rx_a.drop_hit_toggle", "u_rx_a.drop_other_toggle", "u_rx_a.framing_toggle", "u_rx_b.drop_hit_toggle", "u_rx_b.drop_other_toggle", "u_rx_b.framing_toggle", "u_reset_sync_rx_a.u_sync.u_stage_2", "u_reset_sync_rx_b.u_sync.u_stage_2", "u_reset_sync_tx.u_sync.u_stage_2"]
-reason = "Gray-coded FIFO and output-queue pointers (synthesis merges a pointer's top Gray bit with its binary one, hence rd_bin[3] and done_bin[9]), the receivers' event toggles and the links' reset states, each bit through a two-stage synchronizer into the other domain"
+from = ["u_fifo_a.wr_gray", "u_fifo_a.rd_gray", "u_fifo_b.wr_gray", "u_fifo_b.rd_gray", "u_out_queue.written_gray", "u_out_queue.done_gray", "u_out_queue.done_bin[9]", "u_rx_a.drop_hit_toggle", "u_rx_a.drop_other_toggle", "u_rx_a.framing_toggle", "u_rx_b.drop_hit_toggle", "u_rx_b.drop_other_toggle", "u_rx_b.framing_toggle", "u_reset_sync_rx_a.u_sync.u_stage_2", "u_reset_sync_rx_b.u_sync.u_stage_2", "u_reset_sync_tx.u_sync.u_stage_2"]
+reason = "Gray-coded FIFO and output-queue pointers (synthesis merges the output queue's top Gray bit with its binary one, hence done_bin[9]), the receivers' event toggles and the links' reset states, each bit through a two-stage synchronizer into the other domain"
 
 [[crossing]]
 scheme = "reset"
