@@ -72,3 +72,39 @@ The stage was run on a copy of clean_2's ``9_rules.odb`` and its parasitics, in 
     figures: period_ns=8.333 setup_slack_ns=0.002932 hold_slack_ns=-0.1324 timed_endpoints=22867 exceptions=20 excepted_endpoints=700 max_delays_ns=8
 
 The shift hold at ``u_config.word[0]`` and ``[1]`` is left. The listed path of ``word[0]`` runs ``_48821_/A2``, ``hold22272``, ``_48822_/B``, ``_48823_/B1``. The first pin back from the endpoint with room for a ``dlygate4sd3_1`` (0.7 ns at the slow corner) is ``_48821_/A2``; ``_48822_/B`` and the pins after it have 0.64 ns of func setup slack. The miss runs through ``_48821_``'s other input, from ``u_fifo_a.entries[7][0]``, which the listing (the worst path an endpoint) does not show. It needs 0.17 ns at the fast corner on a branch whose func setup slack (about 0.64 ns, from the 8 ns ``set_max_delay`` of the crossing) does not take a whole ``dlygate4sd3_1``.
+
+Ten paths an endpoint, run crossing_x2, and the chain's final stage
+--------------------------------------------------------------------
+
+A probe of crossing_x1's final database in shift listed up to twenty unique paths to each endpoint under the margin, and gave each pin's func setup and hold slack. The miss at ``word[0]`` runs from ``u_fifo_a.entries[7][0]`` through ``_48811_/A1`` and ``_48821_/A1``; ``_48821_/A1`` has 1.600 ns of func setup slack, room for a ``dlygate4sd3_1``. The 0.64 ns above is the slack of the pins after ``_48821_``, which the first path had already used, so the earlier reading that no cell fits on that branch was wrong. Sixteen more paths to ``word[0]``, ``word[1]``, ``word[2]`` and ``word[11]`` missed by 0.02 to 0.09 ns through other inputs.
+
+``flow/chip/crossing_hold.tcl`` now lists up to ten unique paths to each endpoint (``find_timing_paths -endpoint_path_count 10 -unique_paths_to_endpoint``), and the insert pass skips a path whose walk back meets a pin that an earlier path has mended (commit f19e480). On the copy of clean_2's ``9_rules.odb`` (run crossing_x2) the paths pass listed 106 paths under 0.04 ns, and the insert pass took ``hold22723`` out again, put 18 delay cells on 17 branches (both ``_48821_/A1`` and ``_48821_/A2``, both ``_48804_/A1`` and ``_48804_/A2``), left no endpoint unmended and resized one driver for slew; the route took 337 s. Sign-off's timing of that database:
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  electrical   19 of 19 items passed
+    figures: setup_slack_ns=0.002932 hold_slack_ns=0.031101 (hold/shift/fast_1p32V_m40C)
+
+The worst setup path, +0.003 ns, is inside the cluster unit (``u_cluster.expire`` to ``u_cluster.head_time[16]``), and four more cluster paths lie within 0.05 ns.
+
+``make chip-gds chip-picture`` then reran the crossing-hold stage in the build folder (the stages before it were kept, since their inputs had not changed) and the GDS: GDS FINISH PASS, 1,581 s for both. The whole sign-off of that layout was run from a checkout of f19e480, with its final database, GDS and netlist copied from the build folder:
+
+- ptr_so_3 (``--record``): 29 checks passed, and levels failed, since the lane's sign-off it found (lane_rel_1) had read the chip's bench files after they had changed. The lane's copies then counted no power (69.2 mW).
+- ptr_so_4 (``--record``, with the lane's run lane_so_3 of 422f191): SIGNOFF PASS, 30 checks, in 3,600 s at eight jobs (``frozen``, ``rebuilt``, ``faults`` and ``record`` not applicable; ``--record`` wrote ``runs/signoff.csv``):
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed, 3590 s
+    PASS  lvs          28 of 28 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PASS tully_ptr: 30 passed; not applicable: frozen, rebuilt, faults, record
+    figures: synth_cells=35416 cell_area_um2=7.3604e+05 wire_length_um=4.1811e+06 power_mw=79.103
+             setup_slack_ns=0.002932 hold_slack_ns=0.031101 timed_endpoints=22867
+
+Bench 18 of 18, gate-level 24 of 24, 99.30% of lines, 97.82% of branches, mutants 29 of 30 and 18 of 20, IR drop 0.94% on VDD, power 79.10 mW (core with the four lanes 38.21 mW, pads 40.89 mW).
+
+The own checks on that layout, from the same checkout: SCAN PASS (5,059 and 5,058 cycles), FLAT PASS (setup +0.003 ns, hold +0.028 ns in func and shift, with lane_so_3), IR PASS (0.298% on VDD and 0.192% on VSS at the lanes' worst points), PADS PASS (8.0 mA per core supply pad; the bonding list was taken from the floorplan stage of the next run, whose pad ring is the same) and OUTLINE PASS (against the next run's floorplan, whose outline is the same).
+
+The strict antenna deck on that GDS (run antenna_so25, 3,739 s) gave ANTENNA FAIL: 20 markers, 10 between 200 and 220 and 10 at a ratio of 222, on two nets at (1893.81, 582 to 584) on the pins of ``u_out_queue.u_ram_out16``, in Metal3 to TopMetal2.

@@ -24,3 +24,8 @@ Folder          Contents
 ``MANIFEST.tsv`` gives each file's size, SHA-256 and the run that made it, and the commit with the list of uncommitted changes in ``rtl/``, ``flow/``, ``signoff/`` and ``scripts/``. The chip's timing models carry no arc from ``tx_clk`` to ``tx_clk_out``: the forwarded clock is a generated clock on that port, and OpenSTA drops the arcs that start at its source (warning STA-1212); the model file says so.
 
 The bonding list in ``runs/tully_ptr_bonding.txt`` is handoff_4's, from clean_1's database, and equals the list that the floorplan stage writes, pin for pin. ``scripts/bonding_list.tcl`` fails on a die whose pads it cannot match one to one with bond pads or whose pad count is not 61; its self-test (``BONDING_SELFTEST=1``) passes the intact die and fails each of four damaged copies (a bond pad removed, a bond pad moved onto another pad, two bond pads' nets crossed, a pad and its bond pad removed) and a missing database. ``make handoff`` failed as it must when pointed at the lane's sign-off run for the chip's database and when a stray file lay in its folder.
+
+Run handoff_5
+-------------
+
+``make handoff`` was run again from a checkout of commit f19e480, on the chip's layout that sign-off run ptr_so_4 passed and on the lane's run lane_so_3. It wrote the same 53 files in 281 s, the bus plan's two sessions included. The bus plan's tables in ``doc/bus_plan/`` are now handoff_5's: every bus has at least +3.639 ns of setup slack and +0.047 ns of hold slack, and the longest bit is 2,602 um. The bonding list equals handoff_4's, line for line. The views describe the layout on the scheduler of 422f191; the chip's layout on the scheduler of 492b86e is not finished.
