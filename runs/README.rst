@@ -1137,5 +1137,155 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - 0 (router)
      - not recorded
      - clean_2.rst
+   * - crossing_x2
+     - tully_ptr
+     - the crossing-hold stage of f19e480 (ten unique shift paths an endpoint) on a copy of clean_2's 9_rules, then signoff --only timing: 18 delay cells on 17 branches, setup +0.003, hold +0.031 (shift), no slew miss
+     - +0.003
+     - 0
+     - +0.031 (shift)
+     - not run
+     - 0 (router)
+     - not recorded
+     - clean_2.rst
+   * - ptr_so_3
+     - tully_ptr
+     - whole sign-off with --record of the layout of f19e480 (make chip-gds reran the crossing-hold stage and the GDS), from a checkout of f19e480: 29 checks pass, levels fails (the lane run it found, lane_rel_1, had read changed chip bench files), so the lanes counted no power (69.2 mW)
+     - +0.003
+     - 0
+     - +0.031 (shift)
+     - 0
+     - 0
+     - 736,040
+     - clean_2.rst
+   * - ptr_so_4
+     - tully_ptr
+     - whole sign-off with --record of the same layout, with the lane's run lane_so_3 of 422f191: SIGNOFF PASS, 30 checks (drc, lvs, routing, levels, bench 18 of 18, gatesim 24 of 24, mutants 29 of 30 and 18 of 20, IR VDD 0.94%, 79.10 mW), 3,600 s at eight jobs; wrote runs/signoff.csv
+     - +0.003
+     - 0
+     - +0.031 (shift)
+     - 0
+     - 0
+     - 736,040
+     - clean_2.rst
+   * - antenna_so25
+     - tully_ptr
+     - scripts/antenna_strict.sh on the GDS of f19e480 (3,739 s): ANTENNA FAIL, 20 markers, 10 at a ratio of 222 on two nets at the pins of u_out_queue.u_ram_out16, 10 between 200 and 220
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - clean_2.rst
+   * - lane_rel_1
+     - tully_lane
+     - signoff run --release on the lane of 422f191 (1,171 s): SIGNOFF PASS, 29 checks, record within 2%; the chip's bench files, which the lane's bench reads, changed to 492b86e's during the run
+     - +0.128
+     - 0
+     - +0.028
+     - not run
+     - 0
+     - not recorded
+     - README (status)
+   * - lane_rel_2
+     - tully_lane
+     - signoff run --release on 4753b03 (the lane of 422f191, the chip's bench files of 492b86e and 453a374), 1,129 s at three jobs: SIGNOFF PASS, 29 checks, record within 2%
+     - +0.128
+     - 0
+     - +0.028
+     - not run
+     - 0
+     - not recorded
+     - README (status)
+   * - ci30
+     - both
+     - bash .ci/run on commit 4753b03 in a fresh clone beside the lock, empty HOME, beside the chip's detailed route: 14 passed, 0 failed, 25 min 32 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - ci_time.rst
+   * - tb30_pre
+     - tully_ptr
+     - tb/run.sh with later_head, later_head_reserved and later_head_read on the scheduler of 422f191: 11 of 12, the stall run fails; every try of the three loses the pair with no counter
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - scheduler_order.rst
+   * - tb30_fix
+     - tully_ptr
+     - the same on 492b86e: 12 of 12, 16.667 M hits/s; 40 MHz bursts drop 4,421 of 12,800 hits (4,147 on 422f191), none lost beyond the counted drops
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - scheduler_order.rst
+   * - fn30
+     - tully_ptr
+     - signoff --only lock,design,bench,coverage,mutants on 492b86e before the later_head cases: bench 18 of 18, mutants 28 of 30 and 16 of 20, new survivors 3 and 106 in the scheduler's new rule
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - scheduler_order.rst
+   * - fn30b
+     - tully_ptr
+     - the same with the later_head cases (453a374): bench 18 of 18, 99.32% lines, 97.86% branches, mutants 29 of 30 and 17 of 20, survivors 25, 94, 99 and 107
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - scheduler_order.rst
+   * - line_bound_30
+     - tully_ptr
+     - tests/mutants/line_bound.py on 492b86e: 2 of 2 proven (31 s); --selftest 2 of 2 broken copies refuted (593 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - scheduler_order.rst
+   * - logic30
+     - tully_ptr
+     - signoff --only crossings,structure,size,equiv,rtl on chip_30's global-route database: crossings fails on the names u_fifo_a.rd_bin[3] and u_fifo_b.rd_bin[3], which synthesis no longer merges with rd_gray[3]; the rest pass. logic30b: crossings passes without them (4753b03)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - commit 4753b03
+   * - gatesim30
+     - tully_ptr
+     - signoff --only gatesim on the synthesis netlist of 492b86e (chip_30's 1_synth.v): 24 of 24, from three random starts and all ones, 549 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (status)
+   * - chip_30
+     - tully_ptr
+     - make chip-gds chip-picture on 492b86e from synthesis: 36,268 cells; CTS setup -0.06, hold +0.02; global route -1.16 (TNS -17.2), no overflow; detailed route clean, two antenna rounds, then -0.66 (TNS -11.3), hold -0.60 on its extraction; continues from the timing ECO
+     - -0.66
+     - -11.3
+     - -0.60
+     - 0
+     - 0 (router)
+     - not recorded
+     - README (status)
 
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, run clean_2). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, the layout of f19e480 that ptr_so_4 signed off). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

@@ -8,75 +8,72 @@ The routed lane is in `runs/tully_lane.png`.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. The lane passes its whole sign-off. The chip's rebuild on the new scheduler fails sign-off by 0.186 ns of setup, 0.132 ns of hold in shift and 0.022 ns of slew. The changed crossing-hold stage mends the setup and slew misses on a copy of the database; the shift hold is still open.
+The design is **not signed off** at this commit, and release 1.0 is not declared. The lane passes its whole sign-off. The chip's layout on the scheduler of commit 422f191 passes its whole sign-off (run ptr_so_4, on the flow of f19e480). The scheduler has since changed (commit 492b86e), and the chip is being laid out again on it: that run (chip_30, `runs/chip_30.rst`) was in the timing ECO's func round, after a clean detailed route when this commit was made, and it continues from the saved stages.
 
-- The hit scheduler takes the two ends in time order: a hit waits while the other FIFO's head is an earlier hit that cannot be taken, and an end-B hit waits while the end-A head is a waiting configuration word. Before, pairs were lost with no counter behind an output stall and at a core clock slower than the links. The order of the two heads is registered, so two new hit heads wait one cycle (commits eb5941d and a652d14, `runs/scheduler_order.rst`). The bench gained the cases that showed the loss (stall_pairs, slow_core) and a directed case for the end-A wait (config_order). The first two failed on the old scheduler (run tb_pre) and all pass on the new one (tb_fix). `scan_in` is timed 0 to 4 ns after the `clk` edge in every mode, as the interface gives.
-- The bench runs each test in a process of its own and unrolls no loop. Before, the lane's sign-off failed its bench check because the compile was still running at the 60-minute time-out (run lane_so_2). The compile now takes 3 minutes instead of 50 or more (run tb_split_1, `runs/ci_time.rst`).
-- Lane: whole sign-off on commit 422f191, SIGNOFF PASS with 28 checks passing and 6 not applicable (run lane_so_3). Setup is +0.128 ns, hold +0.028 ns and power 2.474 mW, the same figures as lane_so_1 on the same layout. Bench 15 of 15; mutants 30 of 30 and 20 of 20; 100% of lines and 98.52% of branches.
-- Chip: the rebuild clean_2, from an empty build folder on the flow of a652d14, went through every stage to a GDS that passes the kit's density deck and the main deck in three windows (`runs/clean_2.rst`). Sign-off's timing of its final database (run ptr_timing_2) fails in three places:
-  - setup -0.186 ns on the receive FIFO's crossing into the scheduler's time order, through four hold delay cells that the hold stage put there;
-  - hold -0.132 ns in shift at `u_config.word[0]` and `[1]`, where the crossing-hold stage mended one branch and did not time shift again;
-  - slew 2.529 ns against 2.507 at one `nor3_1`, which the crossing-hold stage left, since it resized only buffers and inverters.
-
-  The whole sign-off of that layout (run ptr_so_2) fails on those two checks, slack and electrical, and on record, whose figures are still clean_1's; 28 checks pass, among them drc, lvs, routing, bench 18 of 18, gate-level 24 of 24, coverage (99.30% of lines, 97.82% of branches), mutants, IR drop (VDD 0.94%) and power (79.1 mW). It ran without `--record`, since the chip is not signed off.
-- The crossing-hold stage now takes delay cells off failing setup paths where their hold slack allows it, and it resizes any driver near the slew limit (commit 3ae759d). Run on a copy of clean_2's `9_rules.odb` (run crossing_x1), it left sign-off's timing with setup at +0.003 ns and no slew miss. Two shift hold misses remain, at `u_config.word[0]` and `[1]`, -0.132 ns (`runs/clean_2.rst`). The build folder still holds clean_2's final database; the changed stage has not yet run in the chain itself.
-- The routing row top_layer is not on `signoff/pending`: the floorplan puts the signal ports on the pad cells' Metal5 terminals (trial m5_1, `runs/port_pins.rst`). Sign-off's routing check passes on clean_2 (ptr_so_2).
-- Own checks on clean_2's final layout: SCAN PASS (chains of 5,059 and 5,058 cycles), FOUR-STATE PASS, OUTLINE PASS and GDS FINISH PASS. The mutant proofs and the line bound pass on the RTL (4 of 4 proved, 2 of 2 proved, self-tests refuted 5 of 5 and 2 of 2), and the latency bench gives 10 cycles in each lane. On ptr_so_2's output, IR PASS and PADS PASS; flat timing of both levels gives FLAT FAIL with the same two misses as sign-off (setup -0.186 ns, shift hold -0.132 ns).
+- The hit scheduler takes the two ends in time order. A head waits while the other FIFO's head is a word other than a hit (a configuration, reserved or discarded word), and while it is an earlier hit, unless that hit is taken in the same cycle and the word behind it in its FIFO is known to be no earlier. Each receive FIFO gives its second word, and the scheduler registers the orders of the heads and second words, so the order is known in the cycle after a pop (commit 492b86e, `runs/scheduler_order.rst`). Before, a later head was taken beside an earlier one, or beside a configuration, reserved or discarded word, ahead of earlier hits that the scheduler could not see, and a pair could be lost with no counter. The bench cases later_head, later_head_reserved and later_head_read fail in every try on 422f191 (run tb30_pre) and pass on 492b86e (tb30_fix). Bench 18 of 18, lines 99.32%, branches 97.86%, mutants 29 of 30 and 17 of 20 with the four proved survivors (run fn30b); latency 10 cycles in each lane; 16.667 M hits/s per end; the hold line bound is proven again (line_bound_30). On the new run's global-route database, sign-off's structure, size, equiv, rtl and crossings checks pass, the last once two synchronizer names that synthesis no longer makes were taken out of the configuration (runs logic30 and logic30b, commit 4753b03).
+- At a 40 MHz core the new rule drops more hits than the old one: 4,421 of 12,800 in the bench's bursts, against 4,147 on 422f191 in the same run (and 4,107 in run tb_fix). This misses the aim of keeping the old capacity. Even a scheduler that compares the word behind the earlier head in the take cycle drops 4,343 (`runs/scheduler_order.rst` gives the cause).
+- Chip layout of f19e480 (scheduler of 422f191): the crossing-hold stage now lists up to ten paths to each shift endpoint, so both inputs of the gate in front of `u_config.word[0]` get a delay cell (commit f19e480, run crossing_x2). `make chip-gds` reran that stage and the GDS (GDS FINISH PASS). Its whole sign-off with `--record` (run ptr_so_4) gives SIGNOFF PASS with 30 checks, among them drc, lvs, routing, slack, electrical and levels: setup +0.003 ns, hold +0.040 ns in func and +0.031 ns in shift, 79.10 mW, IR drop 0.94% on VDD (`runs/clean_2.rst`). `runs/signoff.csv` holds its figures.
+- Lane: SIGNOFF PASS with `--record` on 422f191 (lane_so_3, 28 checks), and `signoff run --release` on 4753b03, whose chip bench files the lane's bench reads (lane_rel_2, 29 checks, record within 2%). Setup +0.128 ns, hold +0.028 ns, 2.474 mW.
+- Own checks on the layout of f19e480: SCAN PASS (5,059 and 5,058 cycles), FLAT PASS (setup +0.003 ns, hold +0.028 ns), IR PASS, PADS PASS and OUTLINE PASS. The strict antenna deck fails there by ten markers at a ratio of 222 (run antenna_so25). On 492b86e's RTL: FOUR-STATE PASS.
 
 Open, in the order of the work left:
 
-- The shift hold at `u_config.word[0]` and `[1]`. The missing 0.17 ns at the fast corner must go on the branch from `u_fifo_a.entries[7][0]`, where func setup has about 0.64 ns of room, less than a `dlygate4sd3_1` takes at the slow corner. The crossing-hold stage lists only the worst path of each endpoint, and it does not time shift again after its edits. Then `make chip-gds` with the changed stage, the whole sign-off again with `--record`, the own checks that read sign-off's output (flat timing, combined IR drop, pad currents, the bus plan's tables, the bonding list, the strict antenna deck), and `make handoff`.
-- The post-route chain took 5.5 hours in clean_2, against 2.3 hours for the detailed route. Each of its stages routes again with antenna rounds, and which stages no longer change anything has not been measured.
+- The chip's run on the new scheduler (chip_30): the rest of its post-route chain from the timing ECO on, the GDS, the whole sign-off at both levels with `--record`, the own checks, `make handoff`, and the README's targets on its figures.
+- The 40 MHz capacity above.
+- The post-route chain took 5.5 hours in clean_2, against 2.3 hours for the detailed route. Each of its stages routes again with antenna rounds, and which stages no longer change anything has not been measured. From synthesis to the chip's sign-off takes about nine hours.
 - `make signoff` from a clean checkout in one invocation within five hours.
-- CI has not been timed with the faster bench build. The last CI run passed in 59 minutes (commit 3ac16a6).
-- `signoff run --release` has not been run at either level.
+- `signoff run --release` of the chip has not been run.
 
 Known weaknesses:
 
-- Mutants 25, 99 and 105 of the chip's mutant sample survive (run ptr_so_2: 29 of 30 and 18 of 20 caught; mutant 3, which survived function_ptr_1, is caught by config_order, and sign-off proves mutant 94 equivalent). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change, with each macro modelled by a read word that is free in every cycle. The proofs of 25 and of the second part of 105 take as given that the cluster unit's hold line never holds more than 32 entries, which `tests/mutants/line_bound.py` proves of the chip from reset (`runs/mutant_proofs.rst`).
+- Mutants 25, 94, 99 and 107 of the chip's mutant sample on 492b86e survive (run fn30b: 29 of 30 and 17 of 20 caught; the two new survivors of fn30 in the scheduler's new rule, 3 and 106, are caught by the later_head cases). `tests/mutants/check.py` proves for each, by a one-cycle induction in Yosys, that its unit's outputs do not change, with each macro modelled by a read word that is free in every cycle; it calls 107 by its earlier number, 105. The proofs of 25 and of the second part of 107 take as given that the cluster unit's hold line never holds more than 32 entries, which `tests/mutants/line_bound.py` proves of the chip from reset (`runs/mutant_proofs.rst`).
+- At 40 MHz the scheduler drops 4,421 of the bench's 12,800 hits, more than the 4,107 to 4,147 of the scheduler that let a later head run ahead, and every drop is counted (`runs/scheduler_order.rst`). At the rated 120 MHz the chip keeps the full rate of both links.
+- slow_core judges loss as pairs sent less pairs out less hits dropped, so a pair that loses both hits can hide a silent loss elsewhere in the same burst. A scratch copy of the bench that logged every accepted hit found 25 pairs lost with no counter on 422f191 and one on 492b86e, counted in `SEARCH_LIMIT`.
+- The interface's bound on an entry's age (8,192 cycles, 68.3 us, below the timestamp's half range of 83.9 us) holds only for a core clock above about 98 MHz. At 40 MHz 8,192 cycles are 205 us, and neither the bench nor a check covers the wrap of time comparisons that this allows.
 - The hold stage lets setup fail, and the trim stage takes out only the delay cells on paths that fail when it runs. A path that fails after the rules stage keeps its delay cells until the crossing-hold stage, which takes them out only where hold allows.
-- The crossing-hold stage times shift only before its edits and lists only the worst path of each endpoint, so a delay cell on one branch can leave a sibling branch short (the shift-hold miss above).
+- The crossing-hold stage times shift only before its edits, with up to ten paths to each endpoint, so a branch beyond the tenth path can still be left short.
 - The rules stage judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift. Sign-off judges the skew's delay cells in front of clock pins only as ordinary cells.
+- Setup margin at sign-off is thin: +0.003 ns on the layout of f19e480, inside the cluster unit, with four more cluster paths within 0.05 ns (ptr_so_4).
 - The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column. The detour stage mends only the detoured nets on failing setup paths.
 - The chip SDC sets no fanout limit; the ECO sets its own. A trial that set one and barred the smallest buffers from placement was worse at global route (run chip_fan_t).
 - The bench applies reset as a board does: rst_n falls at time zero with every clock running, and test_mode and scan_en stay low in every func run (only the test named test_mode raises test_mode). Every run that starts its registers at 0 passes at both levels (bench_lane_1, bench_ptr_1, tb_run_1, latency_1, four_state_1, ci_final_1), and the lane's gate-level runs pass from random starts too (gatesim_lane_1, 24 of 24). The chip's gate-level runs from random starts did not (gatesim_ptr_1, 11 of 24 items). A two-state simulator can start the core reset synchronizer already released at 0, and then no reset edge reaches the registers behind a closed clock gate; no board-side sequence tried fixed that (a longer reset, two pulses, a later fall). So in a run started from random values (Verilator's `+verilator+rand+reset+2`), and only there, the bench still raises test_mode for 2 ns at power-on. With that the chip's gate-level runs pass 24 of 24 (gatesim_ptr_2).
-- At a core clock below the links' word rate, the scheduler's wait cycle after each take costs capacity when both ends hold hits. At 40 MHz the bench's bursts dropped 4,107 of 12,800 hits, against 2,420 before the time order, and every one was counted (run tb_fix). At the rated 120 MHz the chip keeps the full rate of both links.
-- The bench has 12 runs, the most that sign-off's design check takes, so the new cases share runs: stall_pairs runs first in the stall run, config_order first in the 40 MHz run, and the two mixed runs became one run of two mixed sequences from seed 4 (seed 5 is no longer used).
-- The bus plan's tables (`doc/bus_plan.rst`), the bonding list in `runs/` and the hand-off (`runs/handoff.rst`) are those of clean_1's databases. The tables report neither slew nor coupling, nor mode shift.
+- The bench has 12 runs, the most that sign-off's design check takes, so the new cases share runs: stall_pairs runs first in the stall run and the three later_head cases last, config_order first in the 40 MHz run, and the two mixed runs became one run of two mixed sequences from seed 4 (seed 5 is no longer used). The stall run ends at 1.63 ms of the bench's 2 ms watchdog.
+- The bus plan's tables (`doc/bus_plan.rst`), the bonding list in `runs/` and the hand-off (`runs/handoff.rst`) are those of the layout of f19e480 (run handoff_5), on the scheduler of 422f191. The tables report neither slew nor coupling, nor mode shift.
 - The chip's timing models in the hand-off carry no arc from `tx_clk` to `tx_clk_out`, because the forwarded clock is a generated clock on that port (`runs/handoff.rst`).
-- The strict antenna deck (`scripts/antenna_strict.sh`) has not run on clean_2's GDS: it takes over two hours. Its last pass is clean_1's.
+- The strict antenna deck (`scripts/antenna_strict.sh`) fails on the GDS of f19e480: ten markers at a ratio of 222 against the 220 that may stand, on two nets at the pins of `u_out_queue.u_ram_out16` (run antenna_so25). Its last pass is clean_1's.
 
 ## Targets and results
 
-Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit, and for clean_2 it is a652d14. Rows that name only clean_1's runs were not measured again on clean_2. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
+Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit, and for the chip's signed-off layout it is f19e480 (clean_2's database with the crossing-hold stage run again, on the scheduler of 422f191). Rows that name only clean_1's runs were not measured again since. The chip's layout on the scheduler of 492b86e is not finished, so no row gives its figures. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Core clock, lane | 8.333 ns | setup +0.128 ns, hold +0.028 ns | lane_so_1 (clean_2) | a652d14 |
-| Core clock, chip | 8.333 ns | clean_2: setup -0.186 ns on the FIFO B crossing into the scheduler, in func; with the changed crossing-hold stage +0.003 ns (crossing_x1). clean_1, on the old scheduler: setup +0.041 ns, hold +0.063 ns | ptr_so_2, crossing_x1, ptr_full_c | a652d14, 3ae759d, a24035c |
+| Core clock, lane | 8.333 ns | setup +0.128 ns, hold +0.028 ns | lane_so_3, lane_rel_2 | 422f191, 4753b03 |
+| Core clock, chip | 8.333 ns | setup +0.003 ns (inside the cluster unit), hold +0.040 ns | ptr_so_4 | f19e480 |
 | Link clocks `rx_a_clk`, `rx_b_clk`, `tx_clk` | 10 ns | setup +1.450, +2.214 and +2.545 ns; hold +0.146, +0.147 and +0.075 ns | corr_1 (flow timing with sign-off's Liberty, equal to sign-off on its 100 worst paths) | a24035c |
-| Uncertainties | setup 0.25 ns on `clk`, 0.30 ns on the link clocks; hold 0.05 ns | as limited; sign-off's sdc check passes | ptr_full_c | a24035c |
+| Uncertainties | setup 0.25 ns on `clk`, 0.30 ns on the link clocks; hold 0.05 ns | as limited; sign-off's sdc check passes | ptr_so_4 | f19e480 |
 | Receive window | data valid 3.0 ns before to 2.0 ns after the forwarded clock | setup +2.21 ns, hold +1.24 ns at the slow corner; +2.52 and +1.64 ns at the fast one | ptr_full_c | a24035c |
-| Transmit window into 10 pF | 3.5 ns before to 2.0 ns after `tx_clk_out` | +0.876 and +1.985 ns at the slow corner; +1.038 and +2.271 ns at the fast one | corr_1 | a24035c |
-| Shift mode, chip | 50 ns (20 MHz) | clean_2: hold -0.132 ns at `u_config.word[0]` and -0.102 ns at `[1]`, the same in crossing_x1; clean_1: setup +12.384 ns, hold +0.063 ns | ptr_so_2, crossing_x1, ptr_full_c | a652d14, 3ae759d, a24035c |
-| Scan chains | two, within 5% of each other | 5,059 and 5,058 cycles through lanes 0-1 and 2-3, three lockup latches, SCAN PASS | `scripts/scan_shift.sh` on clean_2 | a652d14 |
+| Transmit window into 10 pF | 3.5 ns before to 2.0 ns after `tx_clk_out` | +0.876 and +1.989 ns at the slow corner; +1.038 and +2.269 ns at the fast one | ptr_so_4 | f19e480 |
+| Shift mode, chip | 50 ns (20 MHz) | setup +12.462 ns, hold +0.031 ns | ptr_so_4 | f19e480 |
+| Scan chains | two, within 5% of each other | 5,059 and 5,058 cycles through lanes 0-1 and 2-3, three lockup latches, SCAN PASS | `scripts/scan_shift.sh` on the layout of f19e480 | f19e480 |
 | Clock gates | at the root of every lane and of the cluster unit | one `sg13g2_slgcp_1` at each lane's root, and the cluster unit's root gate with 69 more inside it | final netlists of clean_1 | a24035c |
-| Latency, completing hit register to cluster input | at most 12 cycles, equal in every lane | 10 in each of the four lanes | `make latency` in clean_1 | 5de82d9 |
-| Sustained hit rate per end | at least 16.6 M/s | 16.667 M/s with random strips, on one strip and in one lane, no hit dropped | tb_fix | af2c758 |
+| Latency, completing hit register to cluster input | at most 12 cycles, equal in every lane | 10 in each of the four lanes | `make latency` on 492b86e | 492b86e |
+| Sustained hit rate per end | at least 16.6 M/s | 16.667 M/s with random strips, on one strip and in one lane, no hit dropped | tb30_fix | 453a374 |
 | Core outline | 1.5 tall to wide, 53%; die area at most 8,676,000 um2 | core 1,723.68 x 2,585.52 um, die 2,544.48 x 3,409.56 um (8,675,504 um2), 53.00% by the freeze netlist, OUTLINE PASS | `scripts/outline.py` in clean_1 | a24035c |
-| Layers | signals on Metal1 to Metal5, supplies up to TopMetal2 | every net inside the ring on Metal2 to Metal5; the signal ports on TopMetal2 (open item), on Metal5 in trial m5_1 | clean_1, m5_1 | a24035c, 3d1b9cc |
+| Layers | signals on Metal1 to Metal5, supplies up to TopMetal2 | every signal net on Metal2 to Metal5, supplies up to TopMetal2, sign-off's routing check passes | ptr_so_4 | f19e480 |
 | IR drop, lane | at most 1% | 0.053% | lane_full_4 | c0eea47 |
-| IR drop, chip | at most 2% | 8.79 mV on VDD (0.73%), 3.64 mV on VSS | ptr_full_c | a24035c |
-| IR drop, both levels | at most 3% per rail | VDD 0.292%, VSS 0.202% at the lanes' worst points, IR PASS | `scripts/ir_combined.py` in clean_1 | a24035c |
-| Supply pad currents | within each pad's DC limit | core 7.8 mA per VDD or VSS pad of 747 mA; I/O 2.5 mA per pad of 2,730 mA; PADS PASS | `scripts/pad_currents.py` in clean_1 | a24035c |
-| Power at the workload | recorded | chip 78.29 mW (core 37.42 mW, pads 40.87 mW), lane 2.503 mW | ptr_full_c, lane_full_3 | a24035c |
+| IR drop, chip | at most 2% | 11.3 mV on VDD (0.94%), 3.7 mV on VSS (0.29%) | ptr_so_4 | f19e480 |
+| IR drop, both levels | at most 3% per rail | VDD 0.298%, VSS 0.192% at the lanes' worst points, IR PASS | `scripts/ir_combined.py` on ptr_so_4 and lane_so_3 | f19e480 |
+| Supply pad currents | within each pad's DC limit | core 8.0 mA per VDD or VSS pad of 747 mA; I/O 2.5 mA per pad of 2,730 mA; PADS PASS | `scripts/pad_currents.py` on ptr_so_4 | f19e480 |
+| Power at the workload | recorded | chip 79.10 mW (core 38.21 mW with the four lanes, pads 40.89 mW), lane 2.474 mW | ptr_so_4, lane_so_3 | f19e480, 422f191 |
 | Function checks | bench; coverage 90%; mutants 85% and 70% | lane 30 of 30 and 20 of 20 mutants; chip bench 18 of 18, 99.30% lines, 98.05% branches, 29 of 30 and 17 of 20 mutants, the four survivors proved (`make mutant-proofs`) | fn_lane_fc, function_ptr_m1, proofs_free | 101a48b, 0055fab, 5de82d9 |
-| Function checks, chip, new scheduler | as above | bench 18 of 18, 99.30% of lines, 97.82% of branches, mutants 29 of 30 and 18 of 20 (mutant 3 caught by config_order); gate-level 24 of 24; the lane's bench 15 of 15, mutants 30 of 30 and 20 of 20, 100% of lines, 98.52% of branches | ptr_so_2, lane_so_3 | 422f191 |
-| Four-state reset | no control output unknown | 12 output words, none with unknown bits, FOUR-STATE PASS | `scripts/four_state.sh` on 3ae759d | 3ae759d |
-| Flat timing, both levels | setup and hold met | setup +0.041 ns, hold +0.037 ns, FLAT PASS | final_c | d8a3dd9 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks, 6 not applicable); chip SIGNOFF FAIL on slack and electrical (clean_2), 28 other checks passing and record failing, since `runs/signoff.csv` still holds clean_1's figures | lane_so_3, ptr_so_2 | 422f191 |
+| Function checks, chip, signed-off layout | as above | bench 18 of 18, 99.30% of lines, 97.82% of branches, mutants 29 of 30 and 18 of 20; gate-level 24 of 24; the lane's bench 15 of 15, mutants 30 of 30 and 20 of 20, 100% of lines, 98.52% of branches | ptr_so_4, lane_so_3 | f19e480, 422f191 |
+| Function checks, chip, scheduler of 492b86e | as above | bench 18 of 18 with the later_head cases, 99.32% of lines, 97.86% of branches, mutants 29 of 30 and 17 of 20, the four survivors proved; gate-level 24 of 24 on the new synthesis netlist | fn30b, line_bound_30, gatesim30 | 453a374 |
+| Four-state reset | no control output unknown | 12 output words, none with unknown bits, FOUR-STATE PASS | `scripts/four_state.sh` on 492b86e | 492b86e |
+| Flat timing, both levels | setup and hold met | setup +0.003 ns, hold +0.028 ns (func and shift), FLAT PASS | `scripts/flat_timing.sh` on ptr_so_4 and lane_so_3 | f19e480 |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks; with `--release` 29 on 4753b03); chip SIGNOFF PASS with `--record` (30 checks, 4 not applicable) on the layout of the scheduler of 422f191; the scheduler of 492b86e is not laid out yet | lane_so_3, lane_rel_2, ptr_so_4 | 422f191, 4753b03, f19e480 |
 | `make signoff` from a clean checkout | one invocation, both levels, every own check, within five hours | about 7.5 h in two invocations, 13 of 14 steps, the 14th passed alone after a fix | clean_1, clean_1b | a24035c |
-| CI | 20 minutes aimed at, 180 at most | 59 min 13 s on commit 3ac16a6, passed; not yet timed with the faster bench build | CI of 3ac16a6 | 3ac16a6 |
+| CI | 20 minutes aimed at, 180 at most | 35 min 16 s on commit 75d1c95, passed; `bash .ci/run` on 4753b03 in a fresh clone with an empty HOME, beside the chip's detailed route: 14 passed, 0 failed, 25 min 32 s | CI of 75d1c95, ci30 | 75d1c95, 4753b03 |
 
 Runs are listed in `runs/README.rst`, with a record of each.
 
