@@ -1279,7 +1279,7 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - README (status)
    * - chip_30
      - tully_ptr
-     - make chip-gds chip-picture on 492b86e from synthesis: 36,268 cells; CTS setup -0.06, hold +0.02; global route -1.16 (TNS -17.2), no overflow; detailed route clean, two antenna rounds, then -0.66 (TNS -11.3), hold -0.60 on its extraction; continues from the timing ECO
+     - make chip-gds chip-picture on 492b86e from synthesis: 36,268 cells; CTS setup -0.06, hold +0.02; global route -1.16 (TNS -17.2), no overflow; detailed route clean, two antenna rounds, then -0.66 (TNS -11.3), hold -0.60 on its extraction; ECO rounds (func estimate +0.001, 94 hold buffers), open nets and detours done; stopped in the mend stage's route
      - -0.66
      - -11.3
      - -0.60

@@ -8,7 +8,7 @@ The routed lane is in `runs/tully_lane.png`.
 
 ## Status
 
-The design is **not signed off** at this commit, and release 1.0 is not declared. The lane passes its whole sign-off. The chip's layout on the scheduler of commit 422f191 passes its whole sign-off (run ptr_so_4, on the flow of f19e480). The scheduler has since changed (commit 492b86e), and the chip is being laid out again on it: that run (chip_30, `runs/chip_30.rst`) was in the timing ECO's func round, after a clean detailed route when this commit was made, and it continues from the saved stages.
+The design is **not signed off** at this commit, and release 1.0 is not declared. The lane passes its whole sign-off. The chip's layout on the scheduler of commit 422f191 passes its whole sign-off (run ptr_so_4, on the flow of f19e480). The scheduler has since changed (commit 492b86e), and the chip is being laid out again on it: that run (chip_30, `runs/chip_30.rst`) had passed its detailed route, the ECO's two rounds and the detour stage, and was in the mend stage, when this commit was made. It continues from the saved stages.
 
 - The hit scheduler takes the two ends in time order. A head waits while the other FIFO's head is a word other than a hit (a configuration, reserved or discarded word), and while it is an earlier hit, unless that hit is taken in the same cycle and the word behind it in its FIFO is known to be no earlier. Each receive FIFO gives its second word, and the scheduler registers the orders of the heads and second words, so the order is known in the cycle after a pop (commit 492b86e, `runs/scheduler_order.rst`). Before, a later head was taken beside an earlier one, or beside a configuration, reserved or discarded word, ahead of earlier hits that the scheduler could not see, and a pair could be lost with no counter. The bench cases later_head, later_head_reserved and later_head_read fail in every try on 422f191 (run tb30_pre) and pass on 492b86e (tb30_fix). Bench 18 of 18, lines 99.32%, branches 97.86%, mutants 29 of 30 and 17 of 20 with the four proved survivors (run fn30b); latency 10 cycles in each lane; 16.667 M hits/s per end; the hold line bound is proven again (line_bound_30). On the new run's global-route database, sign-off's structure, size, equiv, rtl and crossings checks pass, the last once two synchronizer names that synthesis no longer makes were taken out of the configuration (runs logic30 and logic30b, commit 4753b03).
 - At a 40 MHz core the new rule drops more hits than the old one: 4,421 of 12,800 in the bench's bursts, against 4,147 on 422f191 in the same run (and 4,107 in run tb_fix). This misses the aim of keeping the old capacity. Even a scheduler that compares the word behind the earlier head in the take cycle drops 4,343 (`runs/scheduler_order.rst` gives the cause).
@@ -18,7 +18,7 @@ The design is **not signed off** at this commit, and release 1.0 is not declared
 
 Open, in the order of the work left:
 
-- The chip's run on the new scheduler (chip_30): the rest of its post-route chain from the timing ECO on, the GDS, the whole sign-off at both levels with `--record`, the own checks, `make handoff`, and the README's targets on its figures.
+- The chip's run on the new scheduler (chip_30): the rest of its post-route chain from the mend stage on, the GDS, the whole sign-off at both levels with `--record`, the own checks, `make handoff`, and the README's targets on its figures.
 - The 40 MHz capacity above.
 - The post-route chain took 5.5 hours in clean_2, against 2.3 hours for the detailed route. Each of its stages routes again with antenna rounds, and which stages no longer change anything has not been measured. From synthesis to the chip's sign-off takes about nine hours.
 - `make signoff` from a clean checkout in one invocation within five hours.
