@@ -63,6 +63,8 @@ CHIP_INPUTS_rules := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/rules.tcl $(CHIP_FLOW
 	$(CHIP_BUILD)/9_trim.odb
 CHIP_INPUTS_crossing := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/crossing_hold.tcl $(CHIP_FLOW)/late.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
 	$(CHIP_BUILD)/9_rules.odb
+CHIP_INPUTS_setup := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/final_setup.tcl $(CHIP_FLOW)/late.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
+	$(CHIP_BUILD)/9_crossing.odb
 CHIP_INPUTS_report_9_final := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_final.odb
 
 # content hashes
@@ -90,6 +92,7 @@ $(CHIP_BUILD)/hold.inputs.sha: $(CHIP_BUILD)/9_mended.odb
 $(CHIP_BUILD)/trim.inputs.sha: $(CHIP_BUILD)/9_hold.odb
 $(CHIP_BUILD)/rules.inputs.sha: $(CHIP_BUILD)/9_trim.odb
 $(CHIP_BUILD)/crossing.inputs.sha: $(CHIP_BUILD)/9_rules.odb
+$(CHIP_BUILD)/setup.inputs.sha: $(CHIP_BUILD)/9_crossing.odb
 $(CHIP_BUILD)/report_9_final.inputs.sha: $(CHIP_BUILD)/9_final.odb
 $(CHIP_BUILD)/global_route.inputs.sha: $(CHIP_BUILD)/6_cts.odb
 $(CHIP_BUILD)/report_6_cts.inputs.sha: $(CHIP_BUILD)/6_cts.odb
@@ -257,17 +260,29 @@ $(CHIP_BUILD)/9_rules.odb: $(CHIP_BUILD)/rules.inputs.sha
 # hold in shift on the paths from link clocks' registers, which func does not time for hold, mended on
 # branches where func setup has room, on the extracted routes of 9_rules (flow/chip/crossing_hold.tcl),
 # routed along guides (flow/chip/mend_route.tcl)
-$(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/crossing.inputs.sha
+$(CHIP_BUILD)/9_crossing.odb: $(CHIP_BUILD)/crossing.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
 	CHIP_STAGE=9_rules $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_rules.log 2>&1 \
 		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_rules.log; exit 1)
 	CHIP_STAGE=9_rules CHIP_CROSSING_PASS=paths $(CHIP_OPENROAD) $(CHIP_FLOW)/crossing_hold.tcl \
 		> $(CHIP_BUILD)/logs/9_crossing_paths.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_crossing_paths.log; exit 1)
-	CHIP_STAGE=9_rules CHIP_CROSSING_PASS=insert CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) \
+	CHIP_STAGE=9_rules CHIP_CROSSING_PASS=insert CHIP_MEND_OUT=9_crossing $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) \
 		$(CHIP_FLOW)/crossing_hold.tcl > $(CHIP_BUILD)/logs/9_crossing_hold.log 2>&1 \
 		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_crossing_hold.log; exit 1)
-	CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
+	CHIP_MEND_OUT=9_crossing $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
 		> $(CHIP_BUILD)/logs/9_crossing_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_crossing_route.log; exit 1)
+
+# setup misses that the crossing-hold stage left, on the extracted routes of 9_crossing: gates sized up,
+# then a later clock in steps of a buf_4 where the paths after the register have room, then hold kept
+# (flow/chip/final_setup.tcl), routed along guides (flow/chip/mend_route.tcl)
+$(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/setup.inputs.sha
+	@mkdir -p $(CHIP_BUILD)/logs
+	CHIP_STAGE=9_crossing $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_crossing.log 2>&1 \
+		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_crossing.log; exit 1)
+	CHIP_STAGE=9_crossing CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/final_setup.tcl \
+		> $(CHIP_BUILD)/logs/9_final_setup.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_final_setup.log; exit 1)
+	CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
+		> $(CHIP_BUILD)/logs/9_final_setup_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_final_setup_route.log; exit 1)
 
 $(CHIP_BUILD)/9_final.def: $(CHIP_BUILD)/9_final.odb ;
 

@@ -16,8 +16,10 @@ remove_buffers
 set_dft_config -max_chains 2 -clock_mixing no_mix
 scan_replace
 
-# core size from the cell area of both levels at 53% utilization, the lane's cells and SRAMs taken from its
-# placed database
+# the core outline is fixed at RTL freeze: 1.5 tall to wide at 53% utilization of the freeze netlist
+# with every SRAM and lane; a later netlist is placed in the same outline, and its utilization is reported
+set core_w 1723.68
+set core_h 2585.52
 proc content_area {block} {
   set dbu [$block getDbUnitsPerMicron]
   set cells 0.0
@@ -45,27 +47,21 @@ odb::read_db $lane_db $::env(CHIP_LANE_DB)
 lassign [content_area [[$lane_db getChip] getBlock]] lane_cells lane_srams
 odb::dbDatabase_destroy $lane_db
 set lane_area [expr {$lanes * ($lane_cells + $lane_srams)}]
-set utilization 0.53
-set aspect 1.5
-set core_area [expr {($cell_area + $sram_area + $lane_area) / $utilization}]
-set core_w [expr {sqrt($core_area / $aspect)}]
+set utilization [expr {($cell_area + $sram_area + $lane_area) / ($core_w * $core_h)}]
+puts [format "cell area: chip cells %.0f, chip SRAMs %.0f, %d lanes of %.0f cells and %.0f SRAMs, core %.2f x %.2f um at %.2f%%" \
+  $cell_area $sram_area $lanes $lane_cells $lane_srams $core_w $core_h [expr {100 * $utilization}]]
+if {abs($utilization - 0.53) > 0.01} {
+  fail [format "the netlist fills %.2f%% of the freeze outline, more than a point from 53%%" [expr {100 * $utilization}]]
+}
 
 # the bands need the lane width, the 40 um east channel and a 300 um spine across, and four lanes
 # with 280, 230 and 60 um bands above one another
 set lane_master [[ord::get_db] findMaster tully_lane]
 set fit_w [expr {[$lane_master getWidth] / double($dbu) + 40.0 + 300.0}]
 set fit_h [expr {4 * [$lane_master getHeight] / double($dbu) + 280.0 + 230.0 + 60.0}]
-set fit_w [expr {max($fit_w, $fit_h / $aspect)}]
-puts [format "core at %.0f%% utilization %.2f x %.2f um, the bands need %.2f x %.2f um" \
-  [expr {100 * $utilization}] $core_w [expr {$aspect * $core_w}] $fit_w [expr {$aspect * $fit_w}]]
-if {$fit_w > $core_w} {
-  puts "the bands govern the core size, utilization falls below [expr {round(100 * $utilization)}]%"
-  set core_w $fit_w
+if {$fit_w > $core_w || $fit_h > $core_h} {
+  fail [format "the bands need %.2f x %.2f um, more than the core" $fit_w $fit_h]
 }
-set core_w [expr {ceil($core_w / 0.48) * 0.48}]
-set core_h [expr {ceil($aspect * $core_w / 3.78) * 3.78}]
-puts [format "cell area: chip cells %.0f, chip SRAMs %.0f, %d lanes of %.0f cells and %.0f SRAMs, core %.2f x %.2f um" \
-  $cell_area $sram_area $lanes $lane_cells $lane_srams $core_w $core_h]
 
 # die from the pad ring outwards: seal ring, bond pads, pad cells and a clearance for the core ring
 set seal_ring 70.0
