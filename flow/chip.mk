@@ -63,7 +63,7 @@ CHIP_INPUTS_rules := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/rules.tcl $(CHIP_FLOW
 	$(CHIP_BUILD)/9_trim.odb
 CHIP_INPUTS_crossing := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/crossing_hold.tcl $(CHIP_FLOW)/late.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
 	$(CHIP_BUILD)/9_rules.odb
-CHIP_INPUTS_setup := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/final_setup.tcl $(CHIP_FLOW)/late.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
+CHIP_INPUTS_setup := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/clock_detours.tcl $(CHIP_FLOW)/final_setup.tcl $(CHIP_FLOW)/late.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
 	$(CHIP_BUILD)/9_crossing.odb
 CHIP_INPUTS_report_9_final := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_final.odb
 
@@ -272,14 +272,21 @@ $(CHIP_BUILD)/9_crossing.odb: $(CHIP_BUILD)/crossing.inputs.sha
 	CHIP_MEND_OUT=9_crossing $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
 		> $(CHIP_BUILD)/logs/9_crossing_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_crossing_route.log; exit 1)
 
-# setup misses that the crossing-hold stage left, on the extracted routes of 9_crossing: gates sized up,
-# then a later clock in steps of a buf_4 where the paths after the register have room, then hold kept
-# (flow/chip/final_setup.tcl), routed along guides (flow/chip/mend_route.tcl)
+# clock nets on detours routed again (flow/chip/clock_detours.tcl), then the setup misses that the
+# crossing-hold stage left, on the extracted routes of 9_clocks: gates sized up, then a later clock in
+# steps of a buf_4 where the paths after the register have room, then hold kept (flow/chip/final_setup.tcl),
+# routed along guides (flow/chip/mend_route.tcl)
 $(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/setup.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
 	CHIP_STAGE=9_crossing $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_crossing.log 2>&1 \
 		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_crossing.log; exit 1)
-	CHIP_STAGE=9_crossing CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/final_setup.tcl \
+	CHIP_STAGE=9_crossing CHIP_MEND_OUT=9_clocks $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/clock_detours.tcl \
+		> $(CHIP_BUILD)/logs/9_clock_detours.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_clock_detours.log; exit 1)
+	CHIP_MEND_OUT=9_clocks $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
+		> $(CHIP_BUILD)/logs/9_clock_detours_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_clock_detours_route.log; exit 1)
+	CHIP_STAGE=9_clocks $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_clocks.log 2>&1 \
+		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_clocks.log; exit 1)
+	CHIP_STAGE=9_clocks CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/final_setup.tcl \
 		> $(CHIP_BUILD)/logs/9_final_setup.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_final_setup.log; exit 1)
 	CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
 		> $(CHIP_BUILD)/logs/9_final_setup_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_final_setup_route.log; exit 1)

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source $flow_dir/edits.tcl
 
-# setup misses left after the crossing-hold stage, on the extracted routes of its database
+# setup misses left after the crossing-hold stage and the clock detours, on the extracted routes
 # the rules stage clocks a failing register later only by whole dlygate4sd3_1 cells (about 0.6 ns at the
 # slow corner), and paths can fail after it: on chip_30's 9_rules the flow's extraction read -0.20 ns at
 # u_cluster.ev_ghost[1] (0.50 ns of room after it, too little for a delay cell), -0.03 ns at
