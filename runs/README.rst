@@ -1279,13 +1279,73 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - README (status)
    * - chip_30
      - tully_ptr
-     - make chip-gds chip-picture on 492b86e from synthesis: 36,268 cells; CTS setup -0.06, hold +0.02; global route -1.16 (TNS -17.2), no overflow; detailed route clean, two antenna rounds, then -0.66 (TNS -11.3), hold -0.60 on its extraction; ECO rounds (func estimate +0.001, 94 hold buffers), open nets and detours done; stopped in the mend stage's route
-     - -0.66
-     - -11.3
-     - -0.60
+     - make chip-gds chip-picture on 492b86e from synthesis, continued on adc0ca3 and ddcd1ad: 36,268 cells; CTS setup -0.06, hold +0.02; global route -1.16 (TNS -17.2), no overflow; detailed route clean, then -0.66 (TNS -11.3), hold -0.60; ECO, opens, detours, mend, hold, trim, rules and crossing-hold stages (8,285 s from the mend stage), the final setup stage (369 s), GDS FINISH PASS; die 8,693,428 um2 (core sized from the new netlist)
+     - +0.02
+     - 0
+     - +0.04
      - 0
      - 0 (router)
+     - 737,500
+     - chip_30.rst
+   * - antenna_30d
+     - tully_ptr
+     - scripts/antenna_strict.sh --threads 2 on a stream of chip_30's 9_detours.def without seal ring or fill (1,209 s of KLayout): ANTENNA PASS, 36 markers between 200 and 220, none over
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
      - not recorded
-     - README (status)
+     - chip_30.rst
+   * - ptr_so_30
+     - tully_ptr
+     - whole sign-off with --record of chip_30 (3,379 s at twelve jobs, lane_rel_2 beside it): SIGNOFF FAIL, 28 passed (drc, lvs, levels, slack, bench 18 of 18, gatesim 24 of 24, 78.62 mW); clocks fail (716 ps slew at typ on the six flops of clknet_3_4__leaf_u_cluster.out_clk) and goals fail (die 8,693,428 um2); runs/signoff.csv restored to ptr_so_4's
+     - +0.019
+     - 0
+     - +0.040
+     - 0
+     - 0
+     - 737,500
+     - chip_30.rst
+   * - antenna_30
+     - tully_ptr
+     - scripts/antenna_strict.sh --threads 2 on the GDS that ptr_so_30 judged: ANTENNA PASS, 28 markers between 200 and 220 (worst 201.7), none over
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_30.rst
+   * - scan_30
+     - tully_ptr
+     - scripts/scan_shift.sh on the database that ptr_so_30 judged: SCAN PASS, 5,065 and 5,064 cycles, 0 mismatches; scripts/outline.py on it (outline_30): OUTLINE PASS, 52.98% by the netlist, die 2,546.88 x 3,413.34 um
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_30.rst
+   * - ptr_t30
+     - tully_ptr
+     - chip_30 after the clock detour and final setup stages of 84b7469, run by hand on 9_crossing: signoff --only timing,routing,antenna,placement, every check passes (clocks 16 of 16, slack 36 of 36); no GDS
+     - +0.028
+     - 0
+     - +0.041
+     - 0
+     - not run
+     - 737,520
+     - chip_30.rst
+   * - chip_30b
+     - tully_ptr
+     - make chip-gds chip-picture on ddcd1ad and 84b7469 in a second checkout, freeze outline (core 1,723.68 x 2,585.52 um at 53.13%): CTS -0.35 (TNS -0.80), hold +0.04; global route -0.97 (TNS -11.3), hold -0.24, no overflow; detailed route running
+     - -0.97
+     - -11.3
+     - -0.24
+     - 0
+     - not run
+     - not recorded
+     - chip_30.rst
 
 Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, the layout of f19e480 that ptr_so_4 signed off). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

@@ -118,3 +118,5 @@ Sign-off run lane_so_2 failed its bench check: the bench's compile had not ended
 Each test now runs in a process of its own, which ``run_one`` starts through an event and waits for, and every ``for`` loop with a begin-end body carries ``unroll_disable`` (commit 422f191). The largest generated file is 11 MB (test_registers), and the build at sign-off's settings (``-O1``, three make jobs) took 2 min 56 s on the same loaded machine (run tb_split_1). The twelve runs' logs equal those of the previous bench line for line, apart from the simulator's run-time report. Run lane_so_3 then passed every check of the lane's sign-off. CI of commit 75d1c95, the first with this bench, passed in 35 min 16 s.
 
 Run ci30 repeated the check on commit 4753b03, with the scheduler's second rule and the later_head cases, in a fresh clone beside the lock with an empty HOME, while the chip's detailed route ran at twelve threads and a sign-off run beside it: 14 passed, 0 failed, 25 min 32 s. function_ptr took 580 s, function_lane 384 s and the mutant proofs 1,532 s, which set the run's length.
+
+CI of commit adc0ca3 (the same checks, documents changed since 4753b03) passed in 1,411 s (23 min 31 s).

@@ -8,19 +8,21 @@ The routed lane is in `runs/tully_lane.png`.
 
 ## Status
 
-The design is **not signed off** at this commit, and release 1.0 is not declared. The lane passes its whole sign-off. The chip's layout on the scheduler of commit 422f191 passes its whole sign-off (run ptr_so_4, on the flow of f19e480). The scheduler has since changed (commit 492b86e), and the chip is being laid out again on it: that run (chip_30, `runs/chip_30.rst`) had passed its detailed route, the ECO's two rounds and the detour stage, and was in the mend stage, when this commit was made. It continues from the saved stages.
+The design is **not signed off** at this commit, and release 1.0 is not declared. The lane passes its whole sign-off. The chip's layout on the scheduler of commit 422f191 passes its whole sign-off (run ptr_so_4, on the flow of f19e480). The scheduler has since changed (commit 492b86e). The chip's first layout on it (chip_30) fails sign-off on its die area, because the floorplan then sized the core from the larger netlist. The flow now keeps the freeze outline, and the chip is being laid out again on it (chip_30b, `runs/chip_30.rst`), which was in its detailed route when this commit was made.
 
 - The hit scheduler takes the two ends in time order. A head waits while the other FIFO's head is a word other than a hit (a configuration, reserved or discarded word), and while it is an earlier hit, unless that hit is taken in the same cycle and the word behind it in its FIFO is known to be no earlier. Each receive FIFO gives its second word, and the scheduler registers the orders of the heads and second words, so the order is known in the cycle after a pop (commit 492b86e, `runs/scheduler_order.rst`). Before, a later head was taken beside an earlier one, or beside a configuration, reserved or discarded word, ahead of earlier hits that the scheduler could not see, and a pair could be lost with no counter. The bench cases later_head, later_head_reserved and later_head_read fail in every try on 422f191 (run tb30_pre) and pass on 492b86e (tb30_fix). Bench 18 of 18, lines 99.32%, branches 97.86%, mutants 29 of 30 and 17 of 20 with the four proved survivors (run fn30b); latency 10 cycles in each lane; 16.667 M hits/s per end; the hold line bound is proven again (line_bound_30). On the new run's global-route database, sign-off's structure, size, equiv, rtl and crossings checks pass, the last once two synchronizer names that synthesis no longer makes were taken out of the configuration (runs logic30 and logic30b, commit 4753b03).
 - At a 40 MHz core the new rule drops more hits than the old one: 4,421 of 12,800 in the bench's bursts, against 4,147 on 422f191 in the same run (and 4,107 in run tb_fix). This misses the aim of keeping the old capacity. Even a scheduler that compares the word behind the earlier head in the take cycle drops 4,343 (`runs/scheduler_order.rst` gives the cause).
-- Chip layout of f19e480 (scheduler of 422f191): the crossing-hold stage now lists up to ten paths to each shift endpoint, so both inputs of the gate in front of `u_config.word[0]` get a delay cell (commit f19e480, run crossing_x2). `make chip-gds` reran that stage and the GDS (GDS FINISH PASS). Its whole sign-off with `--record` (run ptr_so_4) gives SIGNOFF PASS with 30 checks, among them drc, lvs, routing, slack, electrical and levels: setup +0.003 ns, hold +0.040 ns in func and +0.031 ns in shift, 79.10 mW, IR drop 0.94% on VDD (`runs/clean_2.rst`). `runs/signoff.csv` holds its figures.
+- chip_30, the layout of 492b86e's scheduler (`runs/chip_30.rst`): its whole sign-off with `--record` (run ptr_so_30, on the final setup stage of ddcd1ad) gives SIGNOFF FAIL with 28 checks passed, drc, lvs, slack, levels and power among them (setup +0.019 ns, hold +0.040 ns, 78.62 mW). Two checks fail. goals: the die is 8,693,428 um2 against 8,676,000, since `flow/chip/floorplan.tcl` sized the core from the current netlist at 53% and the new netlist is 2% larger. clocks: a slew of 716 ps against 150 at six flops of one leaf clock net, which the mend stage's route had taken from 308 to 2,354 um of wire. Its figures are in `runs/README.rst`, and `runs/signoff.csv` keeps ptr_so_4's.
+- Flow changes from that run. A final setup stage (`flow/chip/final_setup.tcl`, commit ddcd1ad) sizes up gates on paths that still fail after the crossing-hold stage and clocks a failing register later by `buf_4` steps, since the flow's extraction read -0.20 ns at `u_cluster.ev_ghost[1]` there. A clock detour stage ahead of it (`flow/chip/clock_detours.tcl`, commit 84b7469) routes again every clock net whose wire is over three times the detour measure. The floorplan now places the chip in the freeze outline, core 1,723.68 x 2,585.52 um (ddcd1ad). The two late stages, run by hand on chip_30 (the floorplan change would have made make start its build again), gave clocks, slack, electrical, routing and antenna PASS in a partial sign-off (run ptr_t30: setup +0.028 ns, hold +0.041 ns). Its GDS was not streamed again.
+- chip_30b, the layout on the freeze outline (the flow of ddcd1ad up to global route and of 84b7469 from the detailed route on, whose stages differ only after the crossing-hold stage; the same synthesis netlist): clock trees setup -0.35 ns and hold +0.04 ns, global route -0.97 ns (TNS -11.3) with no overflow, against -1.16 ns (TNS -17.2) in chip_30.
 - Lane: SIGNOFF PASS with `--record` on 422f191 (lane_so_3, 28 checks), and `signoff run --release` on 4753b03, whose chip bench files the lane's bench reads (lane_rel_2, 29 checks, record within 2%). Setup +0.128 ns, hold +0.028 ns, 2.474 mW.
-- Own checks on the layout of f19e480: SCAN PASS (5,059 and 5,058 cycles), FLAT PASS (setup +0.003 ns, hold +0.028 ns), IR PASS, PADS PASS and OUTLINE PASS. The strict antenna deck fails there by ten markers at a ratio of 222 (run antenna_so25). On 492b86e's RTL: FOUR-STATE PASS.
+- Own checks on the layout of f19e480: SCAN PASS (5,059 and 5,058 cycles), FLAT PASS (setup +0.003 ns, hold +0.028 ns), IR PASS, PADS PASS and OUTLINE PASS. The strict antenna deck fails there by ten markers at a ratio of 222 (run antenna_so25). On 492b86e's RTL: FOUR-STATE PASS. On the database and GDS of chip_30 that ptr_so_30 judged: SCAN PASS (5,065 and 5,064 cycles, run scan_30) and ANTENNA PASS (28 markers between 200 and 220, none over, run antenna_30). OUTLINE PASS there too, since `scripts/outline.py` derives the outline from the netlist that it is given. Flat timing, IR and pad currents were not run on chip_30.
 
 Open, in the order of the work left:
 
-- The chip's run on the new scheduler (chip_30): the rest of its post-route chain from the mend stage on, the GDS, the whole sign-off at both levels with `--record`, the own checks, `make handoff`, and the README's targets on its figures.
+- The chip on the freeze outline (chip_30b): the detailed route and the post-route chain, the GDS, the whole sign-off at both levels with `--record` (the pending row of the die area goes once it passes), the own checks, `make handoff`, and the README's targets on its figures.
 - The 40 MHz capacity above.
-- The post-route chain took 5.5 hours in clean_2, against 2.3 hours for the detailed route. Each of its stages routes again with antenna rounds, and which stages no longer change anything has not been measured. From synthesis to the chip's sign-off takes about nine hours.
+- The post-route chain took 5.5 hours in clean_2, against 2.3 hours for the detailed route, and its stages from the mend stage to the crossing-hold stage 2.3 hours in chip_30 (3.5 in clean_2). Each of its stages routes again with antenna rounds, and which stages no longer change anything has not been measured. From synthesis to the chip's sign-off takes about nine hours.
 - `make signoff` from a clean checkout in one invocation within five hours.
 - `signoff run --release` of the chip has not been run.
 
@@ -33,7 +35,9 @@ Known weaknesses:
 - The hold stage lets setup fail, and the trim stage takes out only the delay cells on paths that fail when it runs. A path that fails after the rules stage keeps its delay cells until the crossing-hold stage, which takes them out only where hold allows.
 - The crossing-hold stage times shift only before its edits, with up to ten paths to each endpoint, so a branch beyond the tenth path can still be left short.
 - The rules stage judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift. Sign-off judges the skew's delay cells in front of clock pins only as ordinary cells.
-- Setup margin at sign-off is thin: +0.003 ns on the layout of f19e480, inside the cluster unit, with four more cluster paths within 0.05 ns (ptr_so_4).
+- Setup margin at sign-off is thin: +0.003 ns on the layout of f19e480, inside the cluster unit, with four more cluster paths within 0.05 ns (ptr_so_4), and +0.019 ns on chip_30 (ptr_so_30), +0.028 ns after its clock detour and final setup stages (ptr_t30).
+- The final setup stage sizes and skews in func alone, and keeps hold in func; shift is not timed there. The clock detour stage catches a clock net only over three times the detour measure, so a detour below that is left to sign-off's clock check.
+- `scripts/outline.py` derives the 53% outline from the netlist that it is given, so on chip_30 it passed a die that missed the area goal. Sign-off's goals check judges the die area.
 - The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column. The detour stage mends only the detoured nets on failing setup paths.
 - The chip SDC sets no fanout limit; the ECO sets its own. A trial that set one and barred the smallest buffers from placement was worse at global route (run chip_fan_t).
 - The bench applies reset as a board does: rst_n falls at time zero with every clock running, and test_mode and scan_en stay low in every func run (only the test named test_mode raises test_mode). Every run that starts its registers at 0 passes at both levels (bench_lane_1, bench_ptr_1, tb_run_1, latency_1, four_state_1, ci_final_1), and the lane's gate-level runs pass from random starts too (gatesim_lane_1, 24 of 24). The chip's gate-level runs from random starts did not (gatesim_ptr_1, 11 of 24 items). A two-state simulator can start the core reset synchronizer already released at 0, and then no reset edge reaches the registers behind a closed clock gate; no board-side sequence tried fixed that (a longer reset, two pulses, a later fall). So in a run started from random values (Verilator's `+verilator+rand+reset+2`), and only there, the bench still raises test_mode for 2 ns at power-on. With that the chip's gate-level runs pass 24 of 24 (gatesim_ptr_2).
@@ -44,7 +48,7 @@ Known weaknesses:
 
 ## Targets and results
 
-Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit, and for the chip's signed-off layout it is f19e480 (clean_2's database with the crossing-hold stage run again, on the scheduler of 422f191). Rows that name only clean_1's runs were not measured again since. The chip's layout on the scheduler of 492b86e is not finished, so no row gives its figures. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
+Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit, and for the chip's signed-off layout it is f19e480 (clean_2's database with the crossing-hold stage run again, on the scheduler of 422f191). Rows that name only clean_1's runs were not measured again since. The chip's layout on the scheduler of 492b86e is not signed off, so no row gives its figures; those of chip_30 are in the status above. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -73,7 +77,7 @@ Every target of the tully-ptr specification against its measured figure. The com
 | Flat timing, both levels | setup and hold met | setup +0.003 ns, hold +0.028 ns (func and shift), FLAT PASS | `scripts/flat_timing.sh` on ptr_so_4 and lane_so_3 | f19e480 |
 | Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks; with `--release` 29 on 4753b03); chip SIGNOFF PASS with `--record` (30 checks, 4 not applicable) on the layout of the scheduler of 422f191; the scheduler of 492b86e is not laid out yet | lane_so_3, lane_rel_2, ptr_so_4 | 422f191, 4753b03, f19e480 |
 | `make signoff` from a clean checkout | one invocation, both levels, every own check, within five hours | about 7.5 h in two invocations, 13 of 14 steps, the 14th passed alone after a fix | clean_1, clean_1b | a24035c |
-| CI | 20 minutes aimed at, 180 at most | 35 min 16 s on commit 75d1c95, passed; `bash .ci/run` on 4753b03 in a fresh clone with an empty HOME, beside the chip's detailed route: 14 passed, 0 failed, 25 min 32 s | CI of 75d1c95, ci30 | 75d1c95, 4753b03 |
+| CI | 20 minutes aimed at, 180 at most | 35 min 16 s on commit 75d1c95, passed; `bash .ci/run` on 4753b03 in a fresh clone with an empty HOME, beside the chip's detailed route: 14 passed, 0 failed, 25 min 32 s; CI of adc0ca3 passed in 23 min 31 s | CI of 75d1c95, ci30, CI of adc0ca3 | 75d1c95, 4753b03, adc0ca3 |
 
 Runs are listed in `runs/README.rst`, with a record of each.
 
@@ -122,7 +126,7 @@ The project needs the tools installed on the IHP SG13G2 design machine: `signoff
 |---|---|
 | `make test` | the CI set: unit tests, latency, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow to placement, `signoff run --early` at both levels, the floorplan check, the four-state simulation and the scripts' cases, with the mutant proofs beside them; ends with `N passed, N failed` |
 | `make lane-place`, `make chip-place` | each level's flow to detailed placement; a stage reruns when its inputs' content changes |
-| `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-final`, `make chip-gds` | the later stages of each level; `chip-final` is the timing ECO on the extracted routes (`flow/chip/eco.tcl`, one round a mode), the routing of the nets that its buffers made (`flow/chip/route_opens.tcl`), the routing again of detoured nets on failing paths (`flow/chip/detours.tcl`), the mend stage for design-rule misses, weak drivers on failing paths and slow leaf clock nets, routed along the guides of a global route of every net (`flow/chip/mend.tcl`, `flow/chip/mend_route.tcl`), a hold round after it (`flow/chip/mend_hold.tcl`), the trim and rules stages (`flow/chip/trim.tcl`, `flow/chip/rules.tcl`) and the crossing-hold stage (`flow/chip/crossing_hold.tcl`) |
+| `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-final`, `make chip-gds` | the later stages of each level; `chip-final` is the timing ECO on the extracted routes (`flow/chip/eco.tcl`, one round a mode), the routing of the nets that its buffers made (`flow/chip/route_opens.tcl`), the routing again of detoured nets on failing paths (`flow/chip/detours.tcl`), the mend stage for design-rule misses, weak drivers on failing paths and slow leaf clock nets, routed along the guides of a global route of every net (`flow/chip/mend.tcl`, `flow/chip/mend_route.tcl`), a hold round after it (`flow/chip/mend_hold.tcl`), the trim and rules stages (`flow/chip/trim.tcl`, `flow/chip/rules.tcl`), the crossing-hold stage (`flow/chip/crossing_hold.tcl`), and the clock detour and final setup stages (`flow/chip/clock_detours.tcl`, `flow/chip/final_setup.tcl`) |
 | `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, the lane's beside the chip's build, then the own checks and their self-tests on the final layouts, and `make handoff` at the end; run clean_1 took about seven and a half hours from a clean checkout with the flow of a24035c |
 | `make handoff` | `build/handoff/` from the signed-off databases: GDS, LEF and Liberty of both levels, routed netlists, SPEF of each corner, the SDC of each mode, the bonding list, the bus plan's tables and a manifest (`runs/handoff.rst`) |
 | `make CHIP_BUILD=build/tully_ptr_regions CHIP_REGIONS=1 chip-groute` | the placement variant with the receive FIFOs in a region (`runs/chip_regions.rst`) |
