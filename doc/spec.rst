@@ -456,7 +456,7 @@ Each edge has one ``VDD`` and ``VSS`` pair and one ``IOVDD`` and ``IOVSS`` pair,
 Floorplan
 ---------
 
-The core is 1.5 times as tall as wide and is sized for 53% utilization, counting every standard cell of both levels and all twelve SRAMs over the core area. The SRAMs take 1.11 mm2. At about 20 um2 per cell, the 63,020 planned cells take 1.26 mm2, so the core needs about (1.11 + 1.26) / 0.53 = 4.5 mm2, or about 1,730 x 2,590 um. The exact outline is fixed at RTL freeze from the freeze netlist. It counts the chip's synthesized cells once its flip-flops have their scan twins, and each lane's cells as routed, since a lane enters the chip as a hardened block. At freeze that gave a core of 1,717.92 x 2,577.96 um and a die of 2,538.72 x 3,402.00 um (``scripts/outline.py``), and after the changes below 1,723.68 x 2,585.52 um and 2,544.48 x 3,409.56 um. The synthesized netlists alone, without scan and the lanes' tree and repair cells, would give 1,621.44 x 2,434.32 um.
+The core is 1.5 times as tall as wide and is sized for 53% utilization, counting every standard cell of both levels and all twelve SRAMs over the core area. The SRAMs take 1.11 mm2. At about 20 um2 per cell, the 63,020 planned cells take 1.26 mm2, so the core needs about (1.11 + 1.26) / 0.53 = 4.5 mm2, or about 1,730 x 2,590 um. The exact outline is fixed at RTL freeze from the freeze netlist. It counts the chip's synthesized cells once its flip-flops have their scan twins, and each lane's cells as routed, since a lane enters the chip as a hardened block. At freeze that gave a core of 1,717.92 x 2,577.96 um and a die of 2,538.72 x 3,402.00 um (``scripts/outline.py``), and after the changes below 1,723.68 x 2,585.52 um and 2,544.48 x 3,409.56 um. That outline is fixed, and the floorplan stage places any later netlist in it; the hit scheduler of 492b86e fills it to 53.13%. The synthesized netlists alone, without scan and the lanes' tree and repair cells, would give 1,621.44 x 2,434.32 um.
 
 The bands run from south to north. They are given below for 1,500 x 2,250 um, the smallest core that holds them. In a larger core the lane blocks keep their size, the spine column takes the added width, and the south, middle and north bands share the added height as 280 to 230 to 60. The west part of every band is the spine column, 300 um wide, and the east part ends 40 um short of the east core edge.
 
