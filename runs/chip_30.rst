@@ -111,7 +111,9 @@ floorplan           7 s        core 1,723.68 x 2,585.52 um at 53.13%, die 2,544.
 placement           376 s
 clock trees         849 s      setup -0.35 (TNS -0.80), hold +0.04
 global route        587 s      setup -0.97 (TNS -11.3), hold -0.24, no overflow
-detailed route      running    at twelve threads when this record was written
+detailed route      running    at twelve threads, 168 violations after its
+                               tenth pass (chip_30: 78), when this record was
+                               written
 ==================  =========  ==================================================
 
 A sign-off run and the chip_30 stages above shared the machine during its first stages. Its make was stopped once in the global route, whose process ended normally and saved ``7_global_route.odb``, and was started again from there.
