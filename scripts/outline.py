@@ -15,6 +15,11 @@ ASPECT_TOLERANCE = 0.02
 LANES = 4
 SRAMS = 12
 
+# the core outline fixed at RTL freeze (Specification, Floorplan), and the die area goal
+FREEZE_CORE_UM = (1723.68, 2585.52)
+CORE_TOLERANCE_UM = 0.005
+DIE_AREA_GOAL_UM2 = 8_676_000.0
+
 # site width and row height of CoreSite
 SITE_UM = 0.48
 ROW_UM = 3.78
@@ -155,7 +160,7 @@ def outline(area):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="core outline of tully_ptr from the cell area of both levels")
+    parser = argparse.ArgumentParser(description="core outline of tully_ptr: the freeze outline, the die area, and the utilization of the cell area of both levels")
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--netlist", nargs=2, metavar=("LANE_V", "CHIP_V"),
                         help="synthesized netlists, areas from the kit's LEF (the default)")
@@ -221,6 +226,10 @@ def main():
     aspect_ok = abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE
     die_width = placed_chip["die"][2] - placed_chip["die"][0]
     die_height = placed_chip["die"][3] - placed_chip["die"][1]
+    freeze_ok = (abs(width - FREEZE_CORE_UM[0]) <= CORE_TOLERANCE_UM
+                 and abs(height - FREEZE_CORE_UM[1]) <= CORE_TOLERANCE_UM)
+    die_area = die_width * die_height
+    die_ok = die_area <= DIE_AREA_GOAL_UM2
 
     print()
     print(f"placed chip {args.check}, lanes from {args.check_lane}")
@@ -232,19 +241,27 @@ def main():
          f"{100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} point", "pass" if utilization_ok else "FAIL"),
         ("aspect ratio", f"{aspect:.4f}", f"{ASPECT} within {100 * ASPECT_TOLERANCE:.0f}%", "pass" if aspect_ok else "FAIL"),
         ("utilization of the layout", f"{100 * layout_utilization:.2f}%", "after tree, repair and diodes", ""),
-        ("core um", f"{width:.2f} x {height:.2f}", computed_core, ""),
-        ("die um", f"{die_width:.2f} x {die_height:.2f}", computed_die, ""),
+        ("core um", f"{width:.2f} x {height:.2f}",
+         f"{FREEZE_CORE_UM[0]:.2f} x {FREEZE_CORE_UM[1]:.2f}", "pass" if freeze_ok else "FAIL"),
+        ("die area um2", f"{die_area:.0f}", f"at most {DIE_AREA_GOAL_UM2:.0f}", "pass" if die_ok else "FAIL"),
+        ("core by this netlist um", "", computed_core, ""),
+        ("die by this netlist um", f"{die_width:.2f} x {die_height:.2f}", computed_die, ""),
         ("cells, both levels um2", f"{placed_cells:.0f}", f"{cells:.0f}", ""),
         ("SRAMs, both levels um2", f"{placed_srams:.0f}", f"{srams:.0f}", ""),
     ]
-    print(f"| {'figure':<24} | {'layout':>22} | {'computed or target':>22} | {'result':<6} |")
-    print(f"|{'-' * 26}|{'-' * 24}|{'-' * 24}|{'-' * 8}|")
+    print(f"| {'figure':<28} | {'layout':>22} | {'computed or target':>29} | {'result':<6} |")
+    print(f"|{'-' * 30}|{'-' * 24}|{'-' * 31}|{'-' * 8}|")
     for name, placed, target, result in rows:
-        print(f"| {name:<24} | {placed:>22} | {target:>22} | {result:<6} |")
+        print(f"| {name:<28} | {placed:>22} | {target:>29} | {result:<6} |")
     if not utilization_ok:
         failures.append(f"the netlist fills {100 * utilization:.2f}% of the core")
     if not aspect_ok:
         failures.append(f"placed aspect ratio {aspect:.4f}")
+    if not freeze_ok:
+        failures.append(f"core {width:.2f} x {height:.2f} um is not the freeze outline "
+                        f"{FREEZE_CORE_UM[0]:.2f} x {FREEZE_CORE_UM[1]:.2f} um")
+    if not die_ok:
+        failures.append(f"die area {die_area:.0f} um2 over {DIE_AREA_GOAL_UM2:.0f} um2")
     if placed_lanes != LANES or placed_count != SRAMS:
         failures.append(f"placed chip has {placed_lanes} lanes and {placed_count} SRAMs")
     if placed_chip.get("unplaced"):

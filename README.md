@@ -37,7 +37,7 @@ Known weaknesses:
 - The rules stage judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift. Sign-off judges the skew's delay cells in front of clock pins only as ordinary cells.
 - Setup margin at sign-off is thin: +0.003 ns on the layout of f19e480, inside the cluster unit, with four more cluster paths within 0.05 ns (ptr_so_4), and +0.019 ns on chip_30 (ptr_so_30), +0.028 ns after its clock detour and final setup stages (ptr_t30).
 - The final setup stage sizes and skews in func alone, and keeps hold in func; shift is not timed there. The clock detour stage catches a clock net only over three times the detour measure, so a detour below that is left to sign-off's clock check.
-- `scripts/outline.py` derives the 53% outline from the netlist that it is given, so on chip_30 it passed a die that missed the area goal. Sign-off's goals check judges the die area.
+- `scripts/outline.py` judges the utilization at 53% by the netlist that it is given, not by the freeze netlist, which is not kept in the tree; the core outline and the die area it judges against the fixed figures.
 - The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column. The detour stage mends only the detoured nets on failing setup paths.
 - The chip SDC sets no fanout limit; the ECO sets its own. A trial that set one and barred the smallest buffers from placement was worse at global route (run chip_fan_t).
 - The bench applies reset as a board does: rst_n falls at time zero with every clock running, and test_mode and scan_en stay low in every func run (only the test named test_mode raises test_mode). Every run that starts its registers at 0 passes at both levels (bench_lane_1, bench_ptr_1, tb_run_1, latency_1, four_state_1, ci_final_1), and the lane's gate-level runs pass from random starts too (gatesim_lane_1, 24 of 24). The chip's gate-level runs from random starts did not (gatesim_ptr_1, 11 of 24 items). A two-state simulator can start the core reset synchronizer already released at 0, and then no reset edge reaches the registers behind a closed clock gate; no board-side sequence tried fixed that (a longer reset, two pulses, a later fall). So in a run started from random values (Verilator's `+verilator+rand+reset+2`), and only there, the bench still raises test_mode for 2 ns at power-on. With that the chip's gate-level runs pass 24 of 24 (gatesim_ptr_2).
@@ -92,7 +92,7 @@ The `signoff` command judges every level. These scripts check what it does not, 
 | `scripts/flat_timing.sh` | both levels' netlists and parasitics linked and timed in OpenSTA, slow and fast, func and shift |
 | `scripts/ir_combined.py` | the two levels' worst static drops added per rail against 3% |
 | `scripts/pad_currents.py` | supply pad currents at the workload's power against the pads' DC limits |
-| `scripts/outline.py` | the outline that the freeze netlist gives at 53% and 1.5, against the chip's core |
+| `scripts/outline.py` | the chip's core against the freeze outline (1,723.68 x 2,585.52 um), its die area against 8,676,000 um2, and the netlist's utilization of the core against 53% and 1.5 |
 | `scripts/equiv_rtl.sh` | sequential equivalence in Yosys of one RTL unit between a git revision and the working tree, for RTL changes after the freeze that must keep the function |
 | `scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
 | `flow/chip/finish_gds.sh` | seal ring and fill, then the kit's density deck |
