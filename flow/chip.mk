@@ -65,6 +65,8 @@ CHIP_INPUTS_crossing := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/crossing_hold.tcl 
 	$(CHIP_BUILD)/9_rules.odb
 CHIP_INPUTS_setup := $(CHIP_FLOW)/extract.tcl $(CHIP_FLOW)/clock_detours.tcl $(CHIP_FLOW)/final_setup.tcl $(CHIP_FLOW)/late.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) \
 	$(CHIP_BUILD)/9_crossing.odb
+CHIP_INPUTS_diodes := $(CHIP_FLOW)/sram_diodes.tcl $(CHIP_FLOW)/late.tcl $(CHIP_FLOW)/mend_route.tcl $(CHIP_FLOW)/edits.tcl $(CHIP_COMMON) \
+	$(CHIP_BUILD)/9_setup.odb
 CHIP_INPUTS_report_9_final := $(CHIP_FLOW)/stage_timing.tcl $(CHIP_COMMON) $(CHIP_LANE_VIEWS) $(CHIP_BUILD)/9_final.odb
 
 # content hashes
@@ -93,6 +95,7 @@ $(CHIP_BUILD)/trim.inputs.sha: $(CHIP_BUILD)/9_hold.odb
 $(CHIP_BUILD)/rules.inputs.sha: $(CHIP_BUILD)/9_trim.odb
 $(CHIP_BUILD)/crossing.inputs.sha: $(CHIP_BUILD)/9_rules.odb
 $(CHIP_BUILD)/setup.inputs.sha: $(CHIP_BUILD)/9_crossing.odb
+$(CHIP_BUILD)/diodes.inputs.sha: $(CHIP_BUILD)/9_setup.odb
 $(CHIP_BUILD)/report_9_final.inputs.sha: $(CHIP_BUILD)/9_final.odb
 $(CHIP_BUILD)/global_route.inputs.sha: $(CHIP_BUILD)/6_cts.odb
 $(CHIP_BUILD)/report_6_cts.inputs.sha: $(CHIP_BUILD)/6_cts.odb
@@ -276,7 +279,7 @@ $(CHIP_BUILD)/9_crossing.odb: $(CHIP_BUILD)/crossing.inputs.sha
 # crossing-hold stage left, on the extracted routes of 9_clocks: gates sized up, then a later clock in
 # steps of a buf_4 where the paths after the register have room, then hold kept (flow/chip/final_setup.tcl),
 # routed along guides (flow/chip/mend_route.tcl)
-$(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/setup.inputs.sha
+$(CHIP_BUILD)/9_setup.odb: $(CHIP_BUILD)/setup.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs
 	CHIP_STAGE=9_crossing $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_crossing.log 2>&1 \
 		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_crossing.log; exit 1)
@@ -286,10 +289,18 @@ $(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/setup.inputs.sha
 		> $(CHIP_BUILD)/logs/9_clock_detours_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_clock_detours_route.log; exit 1)
 	CHIP_STAGE=9_clocks $(CHIP_OPENROAD) $(CHIP_FLOW)/extract.tcl > $(CHIP_BUILD)/logs/9_extract_clocks.log 2>&1 \
 		|| (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_extract_clocks.log; exit 1)
-	CHIP_STAGE=9_clocks CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/final_setup.tcl \
+	CHIP_STAGE=9_clocks CHIP_MEND_OUT=9_setup $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/final_setup.tcl \
 		> $(CHIP_BUILD)/logs/9_final_setup.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_final_setup.log; exit 1)
-	CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
+	CHIP_MEND_OUT=9_setup $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
 		> $(CHIP_BUILD)/logs/9_final_setup_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_final_setup_route.log; exit 1)
+
+# antenna diodes beside the SRAM inputs of long nets (flow/chip/sram_diodes.tcl), routed along guides
+$(CHIP_BUILD)/9_final.odb: $(CHIP_BUILD)/diodes.inputs.sha
+	@mkdir -p $(CHIP_BUILD)/logs
+	CHIP_STAGE=9_setup CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/sram_diodes.tcl \
+		> $(CHIP_BUILD)/logs/9_sram_diodes.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_sram_diodes.log; exit 1)
+	CHIP_MEND_OUT=9_final $(subst -threads 4,-threads 12,$(CHIP_OPENROAD)) $(CHIP_FLOW)/mend_route.tcl \
+		> $(CHIP_BUILD)/logs/9_sram_diodes_route.log 2>&1 || (rm -f $@; tail -30 $(CHIP_BUILD)/logs/9_sram_diodes_route.log; exit 1)
 
 $(CHIP_BUILD)/9_final.def: $(CHIP_BUILD)/9_final.odb ;
 
