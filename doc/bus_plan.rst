@@ -130,7 +130,7 @@ The flow inserts every repeater in its design-rule, setup and hold repair steps.
 Generated tables
 ----------------
 
-The tables below are written by ``scripts/bus_plan.py``, which runs ``scripts/bus_plan.tcl`` in OpenROAD once for each corner, on the bus list ``scripts/bus_list.tcl``. They come from run handoff_5, on the chip's final database of commit f19e480 (build/tully_ptr/9_final.odb) and the parasitics of its sign-off run ptr_so_4 (build/signoff/ptr/parasitics).
+The tables below are written by ``scripts/bus_plan.py``, which runs ``scripts/bus_plan.tcl`` in OpenROAD once for each corner, on the bus list ``scripts/bus_list.tcl``. They come from run handoff_30c, on the chip's final database of commit e862a0c (layout chip_30b, build/tully_ptr/9_final.odb) and the parasitics of its sign-off run ptr_so_30c (build/signoff/ptr/parasitics).
 
 The bus list names each end of a bus by regular expressions for its instances and pins, and gives the expected width and the most logic cells that may lie between the ends. The script walks back from every receiving pin through buffers, inverters and at most that many logic cells to a driving pin. It fails when a pattern matches no pin, a receiving pin is not reached, a driving pin reaches no receiving pin, the width differs from the list, a net on the way has no routed wire or does not join its pins, a receiving pin has no timing path, or a section of its facts is missing or zero where it cannot be.
 
@@ -154,7 +154,7 @@ The bus list names each end of a bus by regular expressions for its instances an
    * - Worst setup slack, worst hold slack
      - the worst path through the driving pins to the receiving pins, setup at the slow corner and hold at the fast corner, in ``func`` with propagated clocks, the sign-off run's SPEF of that corner, its Liberty views and the chip SDC
 
-The slack figures are reports of the bus paths and do not replace sign-off. Slew, coupling and the ``shift`` mode are not reported here. In run handoff_5 every bus has at least +3.639 ns of setup slack and +0.047 ns of hold slack, and the longest bit is 2,602 um (corrected-hit bus A to lane 0).
+The slack figures are reports of the bus paths and do not replace sign-off. Slew, coupling and the ``shift`` mode are not reported here. In run handoff_30c every bus has at least +3.779 ns of setup slack and +0.048 ns of hold slack, and the longest bit is 3,026 um (corrected-hit bus A to lane 0, ``hit_charge[5]``).
 
 The tables are made again after every floorplan change with
 

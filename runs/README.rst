@@ -1339,13 +1339,102 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - chip_30.rst
    * - chip_30b
      - tully_ptr
-     - make chip-gds chip-picture on ddcd1ad and 84b7469 in a second checkout, freeze outline (core 1,723.68 x 2,585.52 um at 53.13%): CTS -0.35 (TNS -0.80), hold +0.04; global route -0.97 (TNS -11.3), hold -0.24, no overflow; detailed route running
-     - -0.97
-     - -11.3
-     - -0.24
+     - make chip-gds chip-picture on ddcd1ad and 84b7469 in a second checkout, freeze outline (core 1,723.68 x 2,585.52 um at 53.13%), continued on b2d64c7 in the main checkout from 8_route.odb: CTS -0.35 (TNS -0.80), hold +0.04; global route -0.97 (TNS -11.3), hold -0.24, no overflow; detailed route clean in 10,061 s, then -1.38, hold -0.70; ECO to final setup stages 9,782 s, every route clean; flow timing of 9_final +0.04 and +0.04; GDS FINISH PASS
+     - +0.04
      - 0
+     - +0.04
+     - 0
+     - 0 (router)
+     - 731,250
+     - chip_30.rst
+   * - ptr_t30b
+     - tully_ptr
+     - signoff --only timing,routing,antenna,placement on chip_30b's 9_final before the GDS: every check passes, clocks 16 of 16, slack 36 of 36
+     - +0.042
+     - 0
+     - +0.041
+     - 0
+     - not run
+     - 731,250
+     - chip_30.rst
+   * - ptr_so_30b
+     - tully_ptr
+     - whole sign-off with --record of chip_30b before the SRAM diode stage (about 36 min at twelve jobs, lane_rel_2 beside it): SIGNOFF FAIL, 29 passed (drc, lvs, clocks 16 of 16, slack, bench 18 of 18, gatesim 24 of 24, 78.668 mW); goals fails only on the pending row of the die area, which had nothing left to hold (die 8.6756e+06 um2)
+     - +0.042
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 731,250
+     - chip_30.rst
+   * - antenna_30b
+     - tully_ptr
+     - scripts/antenna_strict.sh --threads 2 on the GDS that ptr_so_30b judged (1,340 s of KLayout): ANTENNA FAIL, 22 markers, 12 between 200 and 220, 10 at a ratio of 254 at two gates behind B_ADDR[2] of u_out_queue.u_ram_out16.u_out16 (net19245, 397 um of Metal3); scan_30b on its database: SCAN PASS, 5,065 and 5,064 cycles; outline_30b: OUTLINE PASS
+     - not run
+     - not run
+     - not run
+     - not run
      - not run
      - not recorded
      - chip_30.rst
-
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, the layout of f19e480 that ptr_so_4 signed off). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).
+   * - chip_30b_diodes
+     - tully_ptr
+     - chip_30b's SRAM diode stage (flow/chip/sram_diodes.tcl, e862a0c) on 9_setup.odb, the final setup stage's database: 101 diodes on 66 nets in 20 s, routed clean in 180 s; GDS FINISH PASS
+     - +0.04
+     - 0
+     - +0.04
+     - 0
+     - 0 (router)
+     - 731,800
+     - chip_30.rst
+   * - ptr_so_30c
+     - tully_ptr
+     - whole sign-off with --record of chip_30b after the SRAM diode stage (2,470 s at eleven jobs, lane_so_3 beside it): SIGNOFF PASS, 30 passed, 4 not applicable; bench 18 of 18, gatesim 24 of 24, clocks 16 of 16, slack 36 of 36, 78.68 mW, IR 0.81% on VDD, die 8.6756e+06 um2; runs/signoff.csv holds its figures
+     - +0.042
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 731,800
+     - chip_30.rst
+   * - antenna_30c
+     - tully_ptr
+     - scripts/antenna_strict.sh --threads 4 on the GDS that ptr_so_30c judged (1,319 s of KLayout): ANTENNA PASS, 12 markers at 201.6, none over 220
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_30.rst
+   * - scan_30c
+     - tully_ptr
+     - scripts/scan_shift.sh on the database that ptr_so_30c judged: SCAN PASS, 5,065 and 5,064 cycles, 0 mismatches; outline_30c: OUTLINE PASS, core 1,723.68 x 2,585.52 um, die 8,675,557 um2
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_30.rst
+   * - flat_30c
+     - tully_ptr
+     - scripts/flat_timing.sh on ptr_so_30c and lane_so_3: FLAT PASS, setup +0.042, hold +0.028 (func and shift); ir_30c: IR PASS, VDD 0.306%, VSS 0.192%; pads_30c: PADS PASS, 7.9 mA per core supply pad
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_30.rst
+   * - handoff_30c
+     - tully_ptr
+     - make handoff on ptr_so_30c and lane_so_3: the hand-off in build/handoff, runs/handoff.rst, the bonding list and the bus plan's tables
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_30.rst
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, chip_30b, which ptr_so_30c signed off). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

@@ -102,18 +102,121 @@ On the database and GDS that ptr_so_30 judged: SCAN PASS (5,065 and 5,064 cycles
 chip_30b, the freeze outline
 ----------------------------
 
-``make chip-gds chip-picture`` from a second checkout (commit ddcd1ad, then 84b7469, whose flow differs only after the crossing-hold stage), with its own build folder and the lane's build linked in, on the same synthesis netlist:
+``make chip-gds chip-picture`` from a second checkout (commit ddcd1ad, then 84b7469, whose flow differs only after the crossing-hold stage), with its own build folder and the lane's build linked in, on the same synthesis netlist, up to the detailed route. Its build folder then took the place of the main checkout's, and ``make chip-gds chip-picture`` on b2d64c7 (the same flow) went on from the saved ``8_route.odb``; the ECO's func round, stopped once in its route, ran again from its start. Times are of the stage's own script; every stage runs at the thread count that ``flow/chip.mk`` pins.
 
-==================  =========  ==================================================
-Stage               Time       Result
-==================  =========  ==================================================
-floorplan           7 s        core 1,723.68 x 2,585.52 um at 53.13%, die 2,544.48 x 3,409.56 um
+==================  ===========  ==================================================
+Stage               Time         Result
+==================  ===========  ==================================================
+floorplan           7 s          core 1,723.68 x 2,585.52 um at 53.13%, die
+                                 2,544.48 x 3,409.56 um
 placement           376 s
-clock trees         849 s      setup -0.35 (TNS -0.80), hold +0.04
-global route        587 s      setup -0.97 (TNS -11.3), hold -0.24, no overflow
-detailed route      running    at twelve threads, 168 violations after its
-                               tenth pass (chip_30: 78), when this record was
-                               written
-==================  =========  ==================================================
+clock trees         849 s        setup -0.35 (TNS -0.80), hold +0.04
+global route        587 s        setup -0.97 (TNS -11.3), hold -0.24, no overflow
+detailed route      10,061 s     clean; antenna rounds of 154 nets (300 diodes),
+                                 13 nets (16) and 1 net (1); then setup -1.38,
+                                 hold -0.70
+ECO, func round     2,249 s      588 buffers for weak drivers, input pads and
+                                 clock nets; 25 resized and 82 buffers for slew
+                                 and load, 54 sized up for setup, 98 hold
+                                 buffers; 846 cells new, resized or moved, 1,407
+                                 nets routed again, antenna rounds of 31 and 1
+                                 diodes
+ECO, shift round    340 s        shift hold -0.23 at its start; 33 hold buffers,
+                                 61 cells, 120 nets
+open nets           28 s
+detours             569 s        on 9_opens: -3.10 (TNS -37.6), hold -1.63; six
+                                 nets routed again
+mend                2,289 s      on 9_detours: -4.40 (TNS -49.0), hold -1.63; 49
+                                 drivers resized, 58 buffers, 15 slow clock nets
+                                 mended; 124 cells, 238 nets, 16 diodes
+hold                1,700 s      on 9_mended: -0.58, hold -0.22 (83 endpoints); 80
+                                 cells, 158 nets
+trim                1,199 s      on 9_hold: -0.60; 2 delay cells out, 232 buffers
+                                 beside weak drivers, 108 resized; 383 cells, 721
+                                 nets; estimate -0.19 and +0.04
+rules               386 s        on 9_trim: -0.29; ``u_cluster.ev_ghost[0]`` and
+                                 ``[1]`` clocked later by a delay cell each;
+                                 estimate +0.02 and +0.04
+crossing hold       233 s        two shift endpoints under 0.04 ns, a delay cell
+                                 each
+clock detours       563 s        on 9_crossing: eight clock split nets over three
+                                 times the detour measure (23.7 to 50.3 um of
+                                 span) routed again
+final setup         226 s        on 9_clocks: +0.02 and +0.04, no endpoint
+                                 failing; one gate sized up; +0.04 and +0.04
+GDS and picture     about 12 min GDS FINISH PASS
+==================  ===========  ==================================================
 
-A sign-off run and the chip_30 stages above shared the machine during its first stages. Its make was stopped once in the global route, whose process ended normally and saved ``7_global_route.odb``, and was started again from there.
+The stages after the ECO took 7,193 s on chip_30b, against 8,285 s for the mend to crossing-hold stages of chip_30, with no sign-off run beside them. A sign-off run and the chip_30 stages shared the machine during the first stages of chip_30b. Its make was stopped once in the global route, whose process ended normally and saved ``7_global_route.odb``, and was started again from there. Every route ended with no violation.
+
+Partial sign-off before the GDS (run ptr_t30b, ``--only timing,routing,antenna,placement`` on ``9_final.odb``): every check passed, clocks 16 of 16, slack 36 of 36, setup +0.042 ns, hold +0.041 ns, die 8.6756e+06 um2.
+
+Sign-off of chip_30b, run ptr_so_30b
+------------------------------------
+
+``signoff run signoff/tully_ptr.toml --out build/signoff/ptr -j 12 --record`` on that ``9_final.odb`` and its GDS, with the lane's run lane_rel_2 beside it (about 36 minutes, drc the last at 2,134 s). Every check passed but goals, and goals failed only on the pending row of the die area, which had nothing left to hold:
+
+::
+
+    PASS  lvs          28 of 28 items passed, 1370 s
+    PASS  drc          3 of 3 items passed, 2134 s
+    PASS  clocks       16 of 16 items passed, 288 s
+    PASS  slack        36 of 36 items passed, 166 s
+    FAIL  goals        2 of 3 items passed, 0 s
+            fail pending/die_area_um2: nothing fails under the pending row tully_ptr:goals:die_area_um2: remove the row
+    figures: bench_sustained_mhits=16.667 synth_cells=36242 die_area_um2=8.6756e+06 core_area_um2=4.4566e+06
+      cell_area_um2=7.3125e+05 wire_length_um=4.1722e+06 power_mw=78.668 period_ns=8.333 setup_slack_ns=0.042312
+      hold_slack_ns=0.040734 timed_endpoints=22929 exceptions=20 excepted_endpoints=732 max_delays_ns=8
+    SIGNOFF FAIL tully_ptr (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, faults, record
+
+The row was taken out of ``signoff/pending``. On the same database: SCAN PASS (5,065 and 5,064 cycles, three lockup latches, 0 mismatches; run scan_30b) and OUTLINE PASS (core 1,723.68 x 2,585.52 um, die 8,675,557 um2 by the outline script, 53.13% by the netlist; run outline_30b).
+
+The strict antenna deck on its GDS (run antenna_30b, ``scripts/antenna_strict.sh --threads 2``, 1,340 s of KLayout) gave ANTENNA FAIL: 22 markers, 12 between 200 and 220, and 10 at a ratio of 254 on Metal3 to TopMetal2, at two gates inside ``u_out_queue.u_ram_out16.u_out16`` at (1866.78, 577.68) and (1866.78, 579.28), 52 um from its pin edge under ``B_ADDR[2]`` (pin at x 1866.815 to 1867.075). That pin's net, ``net19245``, had 397 um of Metal3 and 18 um of Metal2 from a ``buf_4`` 400 um west. The kit's LEF gives the pin 0.20 um2 of gate area, and OpenROAD's antenna check, sign-off's antenna check and the kit's deck passed it. Other SRAM inputs of the chip level carry up to 600 um of Metal3 or Metal5 within the limit, so the gate behind ``B_ADDR[2]`` is among the smallest; the deck reports gates and not pins, so the smallest is not known from the LEF.
+
+The SRAM diode stage
+--------------------
+
+``flow/chip/sram_diodes.tcl`` is a new stage after the final setup stage, which now writes ``9_setup.odb``. Every net into an SRAM input of the chip level with more than 250 um of wire on Metal3 to Metal5 (0.63 of the failing net's Metal3) gets an ``sg13g2_antennanp`` in the rows beside each SRAM pin that it reaches, legalized with every other cell locked; those nets lose their wires and route again along the guides of a global route of every net (``flow/chip/mend_route.tcl``). On chip_30b it put 101 diodes on 66 nets (45 at ``u_cal_a``'s SRAM, 26 at ``u_cal_b``'s, 20 at ``u_out_queue.u_ram_out16`` and 10 at ``u_ram_out32``), each within 17 um of its pin (the diode of ``net19245`` 11 um from ``B_ADDR[2]``), in 20 s; the route took 180 s and ended with no violation and no antenna violation. ``net19245`` came back with 400 um of Metal3 and 16 um of Metal2.
+
+The stage was run by make on b2d64c7 with the flow change: since the final setup stage's output had only changed its name, the build's ``9_final.odb`` and ``9_final.def`` were copied to ``9_setup.odb`` and ``9_setup.def`` before make was started, so that make ran only the new stage and the GDS. A clean build runs the final setup stage with the new name and the same inputs.
+
+Sign-off of chip_30b after the SRAM diode stage, run ptr_so_30c
+--------------------------------------------------------------
+
+``signoff run signoff/tully_ptr.toml --out build/signoff/ptr -j 11 --record`` on the new ``9_final.odb`` and GDS, with the pending row gone and the lane's run lane_so_3 beside it (2,470 s, drc the last at 2,464 s):
+
+::
+
+    PASS  lvs          28 of 28 items passed, 1272 s
+    PASS  drc          3 of 3 items passed, 2464 s
+    PASS  clocks       16 of 16 items passed, 342 s
+    PASS  slack        36 of 36 items passed, 218 s
+    PASS  ir           2 of 2 items passed, 649 s
+    PASS  goals        2 of 2 items passed, 0 s
+    figures: bench_sustained_mhits=16.667 synth_cells=36242 die_area_um2=8.6756e+06 core_area_um2=4.4566e+06
+      cell_area_um2=7.318e+05 wire_length_um=4.1726e+06 power_mw=78.681 period_ns=8.333 setup_slack_ns=0.042312
+      hold_slack_ns=0.040734 timed_endpoints=22929 exceptions=20 excepted_endpoints=732 max_delays_ns=8
+    SIGNOFF PASS tully_ptr: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup +0.042 ns at ``u_cluster.q_seed_ghost`` (slow corner), hold +0.041 ns in shift and func at the fast corner, shift setup +12.722 ns, transmit window +0.823 and +1.993 ns at the slow corner, IR drop 9.67 mV on VDD (0.81%), power 78.68 mW, bench 18 of 18, gate-level 24 of 24, lines 99.32%, branches 97.86%, mutants 29 of 30 and 17 of 20. The slack figures are those of ptr_so_30b: the diodes' nets have slack to spare. The run wrote its figures to ``runs/signoff.csv``.
+
+Own checks on the same database, GDS and sign-off run:
+
+================  ===============================================================================
+Run               Result
+================  ===============================================================================
+antenna_30c       ``scripts/antenna_strict.sh --threads 4`` (1,319 s of KLayout): ANTENNA PASS, 12
+                  markers, all at a ratio of 201.6 (one net, two gates, Metal2 to TopMetal2), none
+                  over 220
+scan_30c          ``scripts/scan_shift.sh``: SCAN PASS, 5,065 and 5,064 cycles, three lockup
+                  latches, 0 mismatches
+outline_30c       ``scripts/outline.py``: OUTLINE PASS, core 1,723.68 x 2,585.52 um, die 8,675,557
+                  um2, 53.13% by the netlist, 56.81% with the tree, repair cells and diodes
+flat_30c          ``scripts/flat_timing.sh`` with lane_so_3: FLAT PASS, func setup +0.042 ns and hold
+                  +0.028 ns (inside a lane) at the fast corner, shift setup +12.722 ns
+ir_30c            ``scripts/ir_combined.py`` with lane_so_3: IR PASS, VDD 0.306% and VSS 0.192% at
+                  the lanes' worst points
+pads_30c          ``scripts/pad_currents.py``: PADS PASS, 7.9 mA per core supply pad of 747 mA, 2.5
+                  mA per I/O supply pad of 2,730 mA
+handoff_30c       ``make handoff`` on ptr_so_30c and lane_so_3 (``runs/handoff.rst``)
+================  ===============================================================================

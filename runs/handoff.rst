@@ -28,4 +28,9 @@ The bonding list in ``runs/tully_ptr_bonding.txt`` is handoff_4's, from clean_1'
 Run handoff_5
 -------------
 
-``make handoff`` was run again from a checkout of commit f19e480, on the chip's layout that sign-off run ptr_so_4 passed and on the lane's run lane_so_3. It wrote the same 53 files in 281 s, the bus plan's two sessions included. The bus plan's tables in ``doc/bus_plan/`` are now handoff_5's: every bus has at least +3.639 ns of setup slack and +0.047 ns of hold slack, and the longest bit is 2,602 um. The bonding list equals handoff_4's, line for line. The views describe the layout on the scheduler of 422f191; the chip's layout on the scheduler of 492b86e is not finished.
+``make handoff`` was run again from a checkout of commit f19e480, on the chip's layout that sign-off run ptr_so_4 passed and on the lane's run lane_so_3. It wrote the same 53 files in 281 s, the bus plan's two sessions included. The bus plan's tables in ``doc/bus_plan/`` are now handoff_5's: every bus has at least +3.639 ns of setup slack and +0.047 ns of hold slack, and the longest bit is 2,602 um. The bonding list equals handoff_4's, line for line. Those views described the layout on the scheduler of 422f191.
+
+Run handoff_30c
+---------------
+
+``make handoff`` on chip_30b (commit e862a0c with the records of its sign-off not yet committed, which the manifest lists), on the database and GDS that sign-off run ptr_so_30c passed and on the lane's run lane_so_3. It wrote the same 53 files. The bus plan's tables in ``doc/bus_plan/`` are now handoff_30c's: every bus has at least +3.779 ns of setup slack and +0.048 ns of hold slack, and the longest bit is 3,026 um (``hit_charge[5]`` of corrected-hit bus A to lane 0). The bonding list equals handoff_4's, line for line. The views describe the layout on the scheduler of 492b86e.

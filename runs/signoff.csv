@@ -14,16 +14,16 @@ tully_lane,synth_cells,8772
 tully_lane,timed_endpoints,5797
 tully_lane,wire_length_um,491236
 tully_ptr,bench_sustained_mhits,16.667
-tully_ptr,cell_area_um2,736037
+tully_ptr,cell_area_um2,731800
 tully_ptr,core_area_um2,4.45661e+06
 tully_ptr,die_area_um2,8.67556e+06
-tully_ptr,excepted_endpoints,700
+tully_ptr,excepted_endpoints,732
 tully_ptr,exceptions,20
-tully_ptr,hold_slack_ns,0.031101
+tully_ptr,hold_slack_ns,0.040734
 tully_ptr,max_delays_ns,8
 tully_ptr,period_ns,8.333
-tully_ptr,power_mw,79.1025
-tully_ptr,setup_slack_ns,0.002932
-tully_ptr,synth_cells,35416
-tully_ptr,timed_endpoints,22867
-tully_ptr,wire_length_um,4.1811e+06
+tully_ptr,power_mw,78.6809
+tully_ptr,setup_slack_ns,0.042312
+tully_ptr,synth_cells,36242
+tully_ptr,timed_endpoints,22929
+tully_ptr,wire_length_um,4.17261e+06

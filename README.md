@@ -8,23 +8,22 @@ The routed lane is in `runs/tully_lane.png`.
 
 ## Status
 
-The design is **not signed off** at this commit, and release 1.0 is not declared. The lane passes its whole sign-off. The chip's layout on the scheduler of commit 422f191 passes its whole sign-off (run ptr_so_4, on the flow of f19e480). The scheduler has since changed (commit 492b86e). The chip's first layout on it (chip_30) fails sign-off on its die area, because the floorplan then sized the core from the larger netlist. The flow now keeps the freeze outline, and the chip is being laid out again on it (chip_30b, `runs/chip_30.rst`), which was in its detailed route when this commit was made.
+The chip's layout on the scheduler of commit 492b86e, placed in the freeze outline (chip_30b, `runs/chip_30.rst`), passes its whole sign-off with `--record` (run ptr_so_30c): setup +0.042 ns, hold +0.041 ns, 78.68 mW, die 8.6756e+06 um2 (8,675,557 um2 by the outline script). The lane passes its whole sign-off. Release 1.0 is not declared: `signoff run --release` of the chip has not been run, and the scheduler misses the 40 MHz capacity aim below.
 
 - The hit scheduler takes the two ends in time order. A head waits while the other FIFO's head is a word other than a hit (a configuration, reserved or discarded word), and while it is an earlier hit, unless that hit is taken in the same cycle and the word behind it in its FIFO is known to be no earlier. Each receive FIFO gives its second word, and the scheduler registers the orders of the heads and second words, so the order is known in the cycle after a pop (commit 492b86e, `runs/scheduler_order.rst`). Before, a later head was taken beside an earlier one, or beside a configuration, reserved or discarded word, ahead of earlier hits that the scheduler could not see, and a pair could be lost with no counter. The bench cases later_head, later_head_reserved and later_head_read fail in every try on 422f191 (run tb30_pre) and pass on 492b86e (tb30_fix). Bench 18 of 18, lines 99.32%, branches 97.86%, mutants 29 of 30 and 17 of 20 with the four proved survivors (run fn30b); latency 10 cycles in each lane; 16.667 M hits/s per end; the hold line bound is proven again (line_bound_30). On the new run's global-route database, sign-off's structure, size, equiv, rtl and crossings checks pass, the last once two synchronizer names that synthesis no longer makes were taken out of the configuration (runs logic30 and logic30b, commit 4753b03).
 - At a 40 MHz core the new rule drops more hits than the old one: 4,421 of 12,800 in the bench's bursts, against 4,147 on 422f191 in the same run (and 4,107 in run tb_fix). This misses the aim of keeping the old capacity. Even a scheduler that compares the word behind the earlier head in the take cycle drops 4,343 (`runs/scheduler_order.rst` gives the cause).
-- chip_30, the layout of 492b86e's scheduler (`runs/chip_30.rst`): its whole sign-off with `--record` (run ptr_so_30, on the final setup stage of ddcd1ad) gives SIGNOFF FAIL with 28 checks passed, drc, lvs, slack, levels and power among them (setup +0.019 ns, hold +0.040 ns, 78.62 mW). Two checks fail. goals: the die is 8,693,428 um2 against 8,676,000, since `flow/chip/floorplan.tcl` sized the core from the current netlist at 53% and the new netlist is 2% larger. clocks: a slew of 716 ps against 150 at six flops of one leaf clock net, which the mend stage's route had taken from 308 to 2,354 um of wire. Its figures are in `runs/README.rst`, and `runs/signoff.csv` keeps ptr_so_4's.
-- Flow changes from that run. A final setup stage (`flow/chip/final_setup.tcl`, commit ddcd1ad) sizes up gates on paths that still fail after the crossing-hold stage and clocks a failing register later by `buf_4` steps, since the flow's extraction read -0.20 ns at `u_cluster.ev_ghost[1]` there. A clock detour stage ahead of it (`flow/chip/clock_detours.tcl`, commit 84b7469) routes again every clock net whose wire is over three times the detour measure. The floorplan now places the chip in the freeze outline, core 1,723.68 x 2,585.52 um (ddcd1ad). The two late stages, run by hand on chip_30 (the floorplan change would have made make start its build again), gave clocks, slack, electrical, routing and antenna PASS in a partial sign-off (run ptr_t30: setup +0.028 ns, hold +0.041 ns). Its GDS was not streamed again.
-- chip_30b, the layout on the freeze outline (the flow of ddcd1ad up to global route and of 84b7469 from the detailed route on, whose stages differ only after the crossing-hold stage; the same synthesis netlist): clock trees setup -0.35 ns and hold +0.04 ns, global route -0.97 ns (TNS -11.3) with no overflow, against -1.16 ns (TNS -17.2) in chip_30.
-- Lane: SIGNOFF PASS with `--record` on 422f191 (lane_so_3, 28 checks), and `signoff run --release` on 4753b03, whose chip bench files the lane's bench reads (lane_rel_2, 29 checks, record within 2%). Setup +0.128 ns, hold +0.028 ns, 2.474 mW.
-- Own checks on the layout of f19e480: SCAN PASS (5,059 and 5,058 cycles), FLAT PASS (setup +0.003 ns, hold +0.028 ns), IR PASS, PADS PASS and OUTLINE PASS. The strict antenna deck fails there by ten markers at a ratio of 222 (run antenna_so25). On 492b86e's RTL: FOUR-STATE PASS. On the database and GDS of chip_30 that ptr_so_30 judged: SCAN PASS (5,065 and 5,064 cycles, run scan_30) and ANTENNA PASS (28 markers between 200 and 220, none over, run antenna_30). OUTLINE PASS there too, since `scripts/outline.py` derives the outline from the netlist that it is given. Flat timing, IR and pad currents were not run on chip_30.
+- chip_30b, on chip_30's synthesis netlist, with the flow of ddcd1ad to the global route, of 84b7469 from the detailed route to the final setup stage, and of e862a0c for the SRAM diode stage: core 1,723.68 x 2,585.52 um at 53.13%; global route -0.97 ns (TNS -11.3) with no overflow; detailed route clean in 10,061 s; the stages from the ECO to the final setup stage in 9,782 s, every route clean, and the flow's timing of the result +0.04 ns setup and +0.04 ns hold.
+  - ptr_so_30b, the whole sign-off of the database before the SRAM diode stage: every check passed (setup +0.042 ns, hold +0.041 ns, clocks 16 of 16, drc, lvs, 78.668 mW) but goals, which failed only on the pending row of the die area, since nothing failed under it. The row is gone from `signoff/pending`.
+  - The strict antenna deck failed on that GDS (run antenna_30b): a ratio of 254 against 200 at two gates inside `u_out_queue.u_ram_out16` behind `B_ADDR[2]`, whose net had 397 um of Metal3. OpenROAD's and sign-off's antenna checks take the SRAM's gate area from the kit's LEF and passed it. A new stage, `flow/chip/sram_diodes.tcl` (commit e862a0c), puts an `sg13g2_antennanp` beside each SRAM input of the chip level whose net has more than 250 um of wire on Metal3 to Metal5: 101 diodes on 66 nets, routed clean in 180 s.
+  - ptr_so_30c, the whole sign-off of the result: SIGNOFF PASS, 30 checks passed, 4 not applicable (drc, lvs, clocks 16 of 16, slack 36 of 36, bench 18 of 18, gatesim 24 of 24, coverage, mutants, IR 0.81% on VDD among them), and `runs/signoff.csv` holds its figures. Own checks on it: SCAN PASS (5,065 and 5,064 cycles, run scan_30c), OUTLINE PASS (outline_30c), the strict antenna deck ANTENNA PASS (12 markers, all at 201.6, none over 220; antenna_30c), FLAT PASS (setup +0.042 ns, hold +0.028 ns; flat_30c), IR PASS (0.306% on VDD and 0.192% on VSS at the lanes' worst points; ir_30c) and PADS PASS (7.9 mA per core supply pad of 747; pads_30c); `make handoff` (handoff_30c) made the hand-off and the bus plan's tables from it.
+- chip_30, the first layout of 492b86e's scheduler: SIGNOFF FAIL (run ptr_so_30) on its die area, 8,693,428 um2 against 8,676,000, since the floorplan then sized the core from the netlist in front of it, and on a slew of 716 ps at six flops of a leaf clock net that the mend stage's route had sent on a detour. The floorplan now keeps the freeze outline and fails more than a point from 53% (ddcd1ad), a clock detour stage routes again every clock net with over three times the detour measure of wire (`flow/chip/clock_detours.tcl`, 84b7469), and a final setup stage sizes up gates on paths that still fail after the crossing-hold stage (`flow/chip/final_setup.tcl`, ddcd1ad).
+- Lane: SIGNOFF PASS with `--record` on 422f191 (lane_so_3, 28 checks), and `signoff run --release` on 4753b03, whose chip bench files the lane's bench reads (lane_rel_2, 29 checks, record within 2%). Setup +0.128 ns, hold +0.028 ns, 2.474 mW. No file of the lane has changed since.
 
 Open, in the order of the work left:
 
-- The chip on the freeze outline (chip_30b): the detailed route and the post-route chain, the GDS, the whole sign-off at both levels with `--record` (the pending row of the die area goes once it passes), the own checks, `make handoff`, and the README's targets on its figures.
 - The 40 MHz capacity above.
-- The post-route chain took 5.5 hours in clean_2, against 2.3 hours for the detailed route, and its stages from the mend stage to the crossing-hold stage 2.3 hours in chip_30 (3.5 in clean_2). Each of its stages routes again with antenna rounds, and which stages no longer change anything has not been measured. From synthesis to the chip's sign-off takes about nine hours.
-- `make signoff` from a clean checkout in one invocation within five hours.
 - `signoff run --release` of the chip has not been run.
+- `make signoff` from a clean checkout in one invocation within five hours. From synthesis to the end of the chip's sign-off takes about seven hours: on chip_30b the detailed route took 10,061 s and the stages from the ECO to the final setup stage 9,782 s, of which the mend, hold and trim stages took 5,188 s. Which stages no longer change anything has not been measured.
 
 Known weaknesses:
 
@@ -35,47 +34,47 @@ Known weaknesses:
 - The hold stage lets setup fail, and the trim stage takes out only the delay cells on paths that fail when it runs. A path that fails after the rules stage keeps its delay cells until the crossing-hold stage, which takes them out only where hold allows.
 - The crossing-hold stage times shift only before its edits, with up to ten paths to each endpoint, so a branch beyond the tenth path can still be left short.
 - The rules stage judges useful skew in func alone, and the crossing-hold stage after it mends what that breaks in shift. Sign-off judges the skew's delay cells in front of clock pins only as ordinary cells.
-- Setup margin at sign-off is thin: +0.003 ns on the layout of f19e480, inside the cluster unit, with four more cluster paths within 0.05 ns (ptr_so_4), and +0.019 ns on chip_30 (ptr_so_30), +0.028 ns after its clock detour and final setup stages (ptr_t30).
+- Setup margin at sign-off is thin: +0.042 ns on chip_30b, inside the cluster unit (`u_cluster.g_entry[3].fields[1]` to `u_cluster.q_seed_ghost`, ptr_so_30c), and hold +0.041 ns at the fast corner. The earlier layouts had +0.003 ns (f19e480, ptr_so_4) and +0.019 ns (chip_30, ptr_so_30).
 - The final setup stage sizes and skews in func alone, and keeps hold in func; shift is not timed there. The clock detour stage catches a clock net only over three times the detour measure, so a detour below that is left to sign-off's clock check.
 - `scripts/outline.py` judges the utilization at 53% by the netlist that it is given, not by the freeze netlist, which is not kept in the tree; the core outline and the die area it judges against the fixed figures.
 - The ECO's incremental global route counts the routed wires as obstacles and can send rerouted nets on detours through the west logic column. The detour stage mends only the detoured nets on failing setup paths.
 - The chip SDC sets no fanout limit; the ECO sets its own. A trial that set one and barred the smallest buffers from placement was worse at global route (run chip_fan_t).
 - The bench applies reset as a board does: rst_n falls at time zero with every clock running, and test_mode and scan_en stay low in every func run (only the test named test_mode raises test_mode). Every run that starts its registers at 0 passes at both levels (bench_lane_1, bench_ptr_1, tb_run_1, latency_1, four_state_1, ci_final_1), and the lane's gate-level runs pass from random starts too (gatesim_lane_1, 24 of 24). The chip's gate-level runs from random starts did not (gatesim_ptr_1, 11 of 24 items). A two-state simulator can start the core reset synchronizer already released at 0, and then no reset edge reaches the registers behind a closed clock gate; no board-side sequence tried fixed that (a longer reset, two pulses, a later fall). So in a run started from random values (Verilator's `+verilator+rand+reset+2`), and only there, the bench still raises test_mode for 2 ns at power-on. With that the chip's gate-level runs pass 24 of 24 (gatesim_ptr_2).
 - The bench has 12 runs, the most that sign-off's design check takes, so the new cases share runs: stall_pairs runs first in the stall run and the three later_head cases last, config_order first in the 40 MHz run, and the two mixed runs became one run of two mixed sequences from seed 4 (seed 5 is no longer used). The stall run ends at 1.63 ms of the bench's 2 ms watchdog.
-- The bus plan's tables (`doc/bus_plan.rst`), the bonding list in `runs/` and the hand-off (`runs/handoff.rst`) are those of the layout of f19e480 (run handoff_5), on the scheduler of 422f191. The tables report neither slew nor coupling, nor mode shift.
+- The bus plan's tables (`doc/bus_plan.rst`) report neither slew nor coupling, nor mode shift.
 - The chip's timing models in the hand-off carry no arc from `tx_clk` to `tx_clk_out`, because the forwarded clock is a generated clock on that port (`runs/handoff.rst`).
-- The strict antenna deck (`scripts/antenna_strict.sh`) fails on the GDS of f19e480: ten markers at a ratio of 222 against the 220 that may stand, on two nets at the pins of `u_out_queue.u_ram_out16` (run antenna_so25). Its last pass is clean_1's.
+- The strict antenna deck (`scripts/antenna_strict.sh`) is the only check that reads the gates inside the SRAMs, and it runs on the final GDS, after the flow. The SRAM diode stage picks nets by their wire on Metal3 to Metal5 (over 250 um), not by the gate areas that the deck reads, so a net under that length onto a smaller gate than `B_ADDR[2]`'s would pass the flow and fail only the deck. On the GDS of f19e480 the deck failed by ten markers at a ratio of 222 (run antenna_so25), and on chip_30b before the SRAM diode stage by ten at 254 (antenna_30b); on chip_30b after it, it passes (antenna_30c).
 
 ## Targets and results
 
-Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit, and for the chip's signed-off layout it is f19e480 (clean_2's database with the crossing-hold stage run again, on the scheduler of 422f191). Rows that name only clean_1's runs were not measured again since. The chip's layout on the scheduler of 492b86e is not signed off, so no row gives its figures; those of chip_30 are in the status above. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
+Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit, and for the chip's signed-off layout it is e862a0c, the flow with the SRAM diode stage that made chip_30b's final database (on the scheduler of 492b86e; its earlier stages ran on ddcd1ad and 84b7469, whose stages are the same). Rows that name only clean_1's runs were not measured again since. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
 | Core clock, lane | 8.333 ns | setup +0.128 ns, hold +0.028 ns | lane_so_3, lane_rel_2 | 422f191, 4753b03 |
-| Core clock, chip | 8.333 ns | setup +0.003 ns (inside the cluster unit), hold +0.040 ns | ptr_so_4 | f19e480 |
+| Core clock, chip | 8.333 ns | setup +0.042 ns (inside the cluster unit), hold +0.041 ns | ptr_so_30c | e862a0c |
 | Link clocks `rx_a_clk`, `rx_b_clk`, `tx_clk` | 10 ns | setup +1.450, +2.214 and +2.545 ns; hold +0.146, +0.147 and +0.075 ns | corr_1 (flow timing with sign-off's Liberty, equal to sign-off on its 100 worst paths) | a24035c |
-| Uncertainties | setup 0.25 ns on `clk`, 0.30 ns on the link clocks; hold 0.05 ns | as limited; sign-off's sdc check passes | ptr_so_4 | f19e480 |
+| Uncertainties | setup 0.25 ns on `clk`, 0.30 ns on the link clocks; hold 0.05 ns | as limited; sign-off's sdc check passes | ptr_so_30c | e862a0c |
 | Receive window | data valid 3.0 ns before to 2.0 ns after the forwarded clock | setup +2.21 ns, hold +1.24 ns at the slow corner; +2.52 and +1.64 ns at the fast one | ptr_full_c | a24035c |
-| Transmit window into 10 pF | 3.5 ns before to 2.0 ns after `tx_clk_out` | +0.876 and +1.989 ns at the slow corner; +1.038 and +2.269 ns at the fast one | ptr_so_4 | f19e480 |
-| Shift mode, chip | 50 ns (20 MHz) | setup +12.462 ns, hold +0.031 ns | ptr_so_4 | f19e480 |
-| Scan chains | two, within 5% of each other | 5,059 and 5,058 cycles through lanes 0-1 and 2-3, three lockup latches, SCAN PASS | `scripts/scan_shift.sh` on the layout of f19e480 | f19e480 |
+| Transmit window into 10 pF | 3.5 ns before to 2.0 ns after `tx_clk_out` | +0.823 and +1.993 ns at the slow corner; +1.020 and +2.268 ns at the fast one | ptr_so_30c | e862a0c |
+| Shift mode, chip | 50 ns (20 MHz) | setup +12.722 ns, hold +0.041 ns | ptr_so_30c | e862a0c |
+| Scan chains | two, within 5% of each other | 5,065 and 5,064 cycles through lanes 0-1 and 2-3, three lockup latches, SCAN PASS | `scripts/scan_shift.sh` on chip_30b (scan_30c) | e862a0c |
 | Clock gates | at the root of every lane and of the cluster unit | one `sg13g2_slgcp_1` at each lane's root, and the cluster unit's root gate with 69 more inside it | final netlists of clean_1 | a24035c |
 | Latency, completing hit register to cluster input | at most 12 cycles, equal in every lane | 10 in each of the four lanes | `make latency` on 492b86e | 492b86e |
 | Sustained hit rate per end | at least 16.6 M/s | 16.667 M/s with random strips, on one strip and in one lane, no hit dropped | tb30_fix | 453a374 |
-| Core outline | 1.5 tall to wide, 53%; die area at most 8,676,000 um2 | core 1,723.68 x 2,585.52 um, die 2,544.48 x 3,409.56 um (8,675,504 um2), 53.00% by the freeze netlist, OUTLINE PASS | `scripts/outline.py` in clean_1 | a24035c |
-| Layers | signals on Metal1 to Metal5, supplies up to TopMetal2 | every signal net on Metal2 to Metal5, supplies up to TopMetal2, sign-off's routing check passes | ptr_so_4 | f19e480 |
+| Core outline | 1.5 tall to wide, 53%; die area at most 8,676,000 um2 | core 1,723.68 x 2,585.52 um, fixed at freeze (53.00% by the freeze netlist in clean_1, 53.13% by the netlist of 492b86e), die 2,544.48 x 3,409.56 um, 8,675,557 um2 (sign-off's goals check: 8.6756e+06), OUTLINE PASS | `scripts/outline.py` in clean_1 and on chip_30b (outline_30c) | a24035c, e862a0c |
+| Layers | signals on Metal1 to Metal5, supplies up to TopMetal2 | every signal net on Metal2 to Metal5, supplies up to TopMetal2, sign-off's routing check passes | ptr_so_30c | e862a0c |
 | IR drop, lane | at most 1% | 0.053% | lane_full_4 | c0eea47 |
-| IR drop, chip | at most 2% | 11.3 mV on VDD (0.94%), 3.7 mV on VSS (0.29%) | ptr_so_4 | f19e480 |
-| IR drop, both levels | at most 3% per rail | VDD 0.298%, VSS 0.192% at the lanes' worst points, IR PASS | `scripts/ir_combined.py` on ptr_so_4 and lane_so_3 | f19e480 |
-| Supply pad currents | within each pad's DC limit | core 8.0 mA per VDD or VSS pad of 747 mA; I/O 2.5 mA per pad of 2,730 mA; PADS PASS | `scripts/pad_currents.py` on ptr_so_4 | f19e480 |
-| Power at the workload | recorded | chip 79.10 mW (core 38.21 mW with the four lanes, pads 40.89 mW), lane 2.474 mW | ptr_so_4, lane_so_3 | f19e480, 422f191 |
+| IR drop, chip | at most 2% | 9.67 mV on VDD (0.81%), 3.55 mV on VSS (0.30%) | ptr_so_30c | e862a0c |
+| IR drop, both levels | at most 3% per rail | VDD 0.306%, VSS 0.192% at the lanes' worst points, IR PASS | `scripts/ir_combined.py` on ptr_so_30c and lane_so_3 (ir_30c) | e862a0c |
+| Supply pad currents | within each pad's DC limit | core 7.9 mA per VDD or VSS pad of 747 mA; I/O 2.5 mA per pad of 2,730 mA; PADS PASS | `scripts/pad_currents.py` on ptr_so_30c (pads_30c) | e862a0c |
+| Power at the workload | recorded | chip 78.68 mW (core 37.79 mW with the four lanes, pads 40.89 mW), lane 2.474 mW | ptr_so_30c, lane_so_3 | e862a0c, 422f191 |
 | Function checks | bench; coverage 90%; mutants 85% and 70% | lane 30 of 30 and 20 of 20 mutants; chip bench 18 of 18, 99.30% lines, 98.05% branches, 29 of 30 and 17 of 20 mutants, the four survivors proved (`make mutant-proofs`) | fn_lane_fc, function_ptr_m1, proofs_free | 101a48b, 0055fab, 5de82d9 |
-| Function checks, chip, signed-off layout | as above | bench 18 of 18, 99.30% of lines, 97.82% of branches, mutants 29 of 30 and 18 of 20; gate-level 24 of 24; the lane's bench 15 of 15, mutants 30 of 30 and 20 of 20, 100% of lines, 98.52% of branches | ptr_so_4, lane_so_3 | f19e480, 422f191 |
+| Function checks, chip, signed-off layout | as above | bench 18 of 18, 99.32% of lines, 97.86% of branches, mutants 29 of 30 and 17 of 20, the four survivors proved; gate-level 24 of 24; the lane's bench 15 of 15, mutants 30 of 30 and 20 of 20, 100% of lines, 98.52% of branches | ptr_so_30c, lane_so_3 | e862a0c, 422f191 |
 | Function checks, chip, scheduler of 492b86e | as above | bench 18 of 18 with the later_head cases, 99.32% of lines, 97.86% of branches, mutants 29 of 30 and 17 of 20, the four survivors proved; gate-level 24 of 24 on the new synthesis netlist | fn30b, line_bound_30, gatesim30 | 453a374 |
 | Four-state reset | no control output unknown | 12 output words, none with unknown bits, FOUR-STATE PASS | `scripts/four_state.sh` on 492b86e | 492b86e |
-| Flat timing, both levels | setup and hold met | setup +0.003 ns, hold +0.028 ns (func and shift), FLAT PASS | `scripts/flat_timing.sh` on ptr_so_4 and lane_so_3 | f19e480 |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks; with `--release` 29 on 4753b03); chip SIGNOFF PASS with `--record` (30 checks, 4 not applicable) on the layout of the scheduler of 422f191; the scheduler of 492b86e is not laid out yet | lane_so_3, lane_rel_2, ptr_so_4 | 422f191, 4753b03, f19e480 |
+| Flat timing, both levels | setup and hold met | setup +0.042 ns, hold +0.028 ns (func and shift), FLAT PASS | `scripts/flat_timing.sh` on ptr_so_30c and lane_so_3 (flat_30c) | e862a0c |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks; with `--release` 29 on 4753b03); chip SIGNOFF PASS with `--record` (30 checks, 4 not applicable) on chip_30b; `--release` of the chip not run | lane_so_3, lane_rel_2, ptr_so_30c | 422f191, 4753b03, e862a0c |
 | `make signoff` from a clean checkout | one invocation, both levels, every own check, within five hours | about 7.5 h in two invocations, 13 of 14 steps, the 14th passed alone after a fix | clean_1, clean_1b | a24035c |
 | CI | 20 minutes aimed at, 180 at most | 35 min 16 s on commit 75d1c95, passed; `bash .ci/run` on 4753b03 in a fresh clone with an empty HOME, beside the chip's detailed route: 14 passed, 0 failed, 25 min 32 s; CI of adc0ca3 passed in 23 min 31 s | CI of 75d1c95, ci30, CI of adc0ca3 | 75d1c95, 4753b03, adc0ca3 |
 
@@ -126,7 +125,7 @@ The project needs the tools installed on the IHP SG13G2 design machine: `signoff
 |---|---|
 | `make test` | the CI set: unit tests, latency, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the lane flow to placement, `signoff run --early` at both levels, the floorplan check, the four-state simulation and the scripts' cases, with the mutant proofs beside them; ends with `N passed, N failed` |
 | `make lane-place`, `make chip-place` | each level's flow to detailed placement; a stage reruns when its inputs' content changes |
-| `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-final`, `make chip-gds` | the later stages of each level; `chip-final` is the timing ECO on the extracted routes (`flow/chip/eco.tcl`, one round a mode), the routing of the nets that its buffers made (`flow/chip/route_opens.tcl`), the routing again of detoured nets on failing paths (`flow/chip/detours.tcl`), the mend stage for design-rule misses, weak drivers on failing paths and slow leaf clock nets, routed along the guides of a global route of every net (`flow/chip/mend.tcl`, `flow/chip/mend_route.tcl`), a hold round after it (`flow/chip/mend_hold.tcl`), the trim and rules stages (`flow/chip/trim.tcl`, `flow/chip/rules.tcl`), the crossing-hold stage (`flow/chip/crossing_hold.tcl`), and the clock detour and final setup stages (`flow/chip/clock_detours.tcl`, `flow/chip/final_setup.tcl`) |
+| `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-final`, `make chip-gds` | the later stages of each level; `chip-final` is the timing ECO on the extracted routes (`flow/chip/eco.tcl`, one round a mode), the routing of the nets that its buffers made (`flow/chip/route_opens.tcl`), the routing again of detoured nets on failing paths (`flow/chip/detours.tcl`), the mend stage for design-rule misses, weak drivers on failing paths and slow leaf clock nets, routed along the guides of a global route of every net (`flow/chip/mend.tcl`, `flow/chip/mend_route.tcl`), a hold round after it (`flow/chip/mend_hold.tcl`), the trim and rules stages (`flow/chip/trim.tcl`, `flow/chip/rules.tcl`), the crossing-hold stage (`flow/chip/crossing_hold.tcl`), the clock detour and final setup stages (`flow/chip/clock_detours.tcl`, `flow/chip/final_setup.tcl`), and antenna diodes beside the SRAM inputs of long nets (`flow/chip/sram_diodes.tcl`) |
 | `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, the lane's beside the chip's build, then the own checks and their self-tests on the final layouts, and `make handoff` at the end; run clean_1 took about seven and a half hours from a clean checkout with the flow of a24035c |
 | `make handoff` | `build/handoff/` from the signed-off databases: GDS, LEF and Liberty of both levels, routed netlists, SPEF of each corner, the SDC of each mode, the bonding list, the bus plan's tables and a manifest (`runs/handoff.rst`) |
 | `make CHIP_BUILD=build/tully_ptr_regions CHIP_REGIONS=1 chip-groute` | the placement variant with the receive FIFOs in a region (`runs/chip_regions.rst`) |
