@@ -1437,4 +1437,25 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - chip_30.rst
+   * - ptr_rel_30c
+     - tully_ptr
+     - signoff run --release on d8d030c (chip_30b, the database and GDS that ptr_so_30c judged), about 39 minutes at six jobs beside ci_d8: SIGNOFF PASS, 31 checks, record 16 of 16 within its bounds; the kit's extra DRC rules were not run, since the release is over 10,000 cells
+     - +0.042
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 731,800
+     - chip_30.rst
+   * - ci_d8
+     - both
+     - bash .ci/run on d8d030c in a fresh clone with an empty HOME and only PATH and the kit variables set, beside ptr_rel_30c: 14 passed, 0 failed, 26 min 44 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (targets)
+
 Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, chip_30b, which ptr_so_30c signed off). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

@@ -220,3 +220,8 @@ pads_30c          ``scripts/pad_currents.py``: PADS PASS, 7.9 mA per core supply
                   mA per I/O supply pad of 2,730 mA
 handoff_30c       ``make handoff`` on ptr_so_30c and lane_so_3 (``runs/handoff.rst``)
 ================  ===============================================================================
+
+Release run, ptr_rel_30c
+------------------------
+
+``signoff run signoff/tully_ptr.toml --release --out build/signoff/ptr_rel -j 6`` on commit d8d030c, beside a CI run (ci_d8), took about 39 minutes: SIGNOFF PASS, 31 checks passed, record 16 of 16 (the figures of ``runs/signoff.csv`` within their bounds), faults, frozen and rebuilt not applicable. Its note: the kit's extra DRC rules were not run, since the release is over 10,000 cells.

@@ -8,7 +8,7 @@ The routed lane is in `runs/tully_lane.png`.
 
 ## Status
 
-The chip's layout on the scheduler of commit 492b86e, placed in the freeze outline (chip_30b, `runs/chip_30.rst`), passes its whole sign-off with `--record` (run ptr_so_30c): setup +0.042 ns, hold +0.041 ns, 78.68 mW, die 8.6756e+06 um2 (8,675,557 um2 by the outline script). The lane passes its whole sign-off. Release 1.0 is not declared: `signoff run --release` of the chip has not been run, and the scheduler misses the 40 MHz capacity aim below.
+The chip's layout on the scheduler of commit 492b86e, placed in the freeze outline (chip_30b, `runs/chip_30.rst`), passes its whole sign-off with `--record` (run ptr_so_30c): setup +0.042 ns, hold +0.041 ns, 78.68 mW, die 8.6756e+06 um2 (8,675,557 um2 by the outline script). `signoff run --release` of the chip on this layout passes as well (run ptr_rel_30c: 31 checks, its figures within the record), and the lane passes its whole sign-off and its release run. Release 1.0 is not declared, since the scheduler misses the 40 MHz capacity aim below.
 
 - The hit scheduler takes the two ends in time order. A head waits while the other FIFO's head is a word other than a hit (a configuration, reserved or discarded word), and while it is an earlier hit, unless that hit is taken in the same cycle and the word behind it in its FIFO is known to be no earlier. Each receive FIFO gives its second word, and the scheduler registers the orders of the heads and second words, so the order is known in the cycle after a pop (commit 492b86e, `runs/scheduler_order.rst`). Before, a later head was taken beside an earlier one, or beside a configuration, reserved or discarded word, ahead of earlier hits that the scheduler could not see, and a pair could be lost with no counter. The bench cases later_head, later_head_reserved and later_head_read fail in every try on 422f191 (run tb30_pre) and pass on 492b86e (tb30_fix). Bench 18 of 18, lines 99.32%, branches 97.86%, mutants 29 of 30 and 17 of 20 with the four proved survivors (run fn30b); latency 10 cycles in each lane; 16.667 M hits/s per end; the hold line bound is proven again (line_bound_30). On the new run's global-route database, sign-off's structure, size, equiv, rtl and crossings checks pass, the last once two synchronizer names that synthesis no longer makes were taken out of the configuration (runs logic30 and logic30b, commit 4753b03).
 - At a 40 MHz core the new rule drops more hits than the old one: 4,421 of 12,800 in the bench's bursts, against 4,147 on 422f191 in the same run (and 4,107 in run tb_fix). This misses the aim of keeping the old capacity. Even a scheduler that compares the word behind the earlier head in the take cycle drops 4,343 (`runs/scheduler_order.rst` gives the cause).
@@ -22,7 +22,6 @@ The chip's layout on the scheduler of commit 492b86e, placed in the freeze outli
 Open, in the order of the work left:
 
 - The 40 MHz capacity above.
-- `signoff run --release` of the chip has not been run.
 - `make signoff` from a clean checkout in one invocation within five hours. From synthesis to the end of the chip's sign-off takes about seven hours: on chip_30b the detailed route took 10,061 s and the stages from the ECO to the final setup stage 9,782 s, of which the mend, hold and trim stages took 5,188 s. Which stages no longer change anything has not been measured.
 
 Known weaknesses:
@@ -74,9 +73,9 @@ Every target of the tully-ptr specification against its measured figure. The com
 | Function checks, chip, scheduler of 492b86e | as above | bench 18 of 18 with the later_head cases, 99.32% of lines, 97.86% of branches, mutants 29 of 30 and 17 of 20, the four survivors proved; gate-level 24 of 24 on the new synthesis netlist | fn30b, line_bound_30, gatesim30 | 453a374 |
 | Four-state reset | no control output unknown | 12 output words, none with unknown bits, FOUR-STATE PASS | `scripts/four_state.sh` on 492b86e | 492b86e |
 | Flat timing, both levels | setup and hold met | setup +0.042 ns, hold +0.028 ns (func and shift), FLAT PASS | `scripts/flat_timing.sh` on ptr_so_30c and lane_so_3 (flat_30c) | e862a0c |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks; with `--release` 29 on 4753b03); chip SIGNOFF PASS with `--record` (30 checks, 4 not applicable) on chip_30b; `--release` of the chip not run | lane_so_3, lane_rel_2, ptr_so_30c | 422f191, 4753b03, e862a0c |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks; with `--release` 29 on 4753b03); chip SIGNOFF PASS with `--record` (30 checks, 4 not applicable) on chip_30b, and with `--release` (31 checks, record 16 of 16; the kit's extra DRC rules are left out of a release over 10,000 cells) | lane_so_3, lane_rel_2, ptr_so_30c, ptr_rel_30c | 422f191, 4753b03, e862a0c, d8d030c |
 | `make signoff` from a clean checkout | one invocation, both levels, every own check, within five hours | about 7.5 h in two invocations, 13 of 14 steps, the 14th passed alone after a fix | clean_1, clean_1b | a24035c |
-| CI | 20 minutes aimed at, 180 at most | 35 min 16 s on commit 75d1c95, passed; `bash .ci/run` on 4753b03 in a fresh clone with an empty HOME, beside the chip's detailed route: 14 passed, 0 failed, 25 min 32 s; CI of adc0ca3 passed in 23 min 31 s | CI of 75d1c95, ci30, CI of adc0ca3 | 75d1c95, 4753b03, adc0ca3 |
+| CI | 20 minutes aimed at, 180 at most | 35 min 16 s on commit 75d1c95, passed; `bash .ci/run` on 4753b03 in a fresh clone with an empty HOME, beside the chip's detailed route: 14 passed, 0 failed, 25 min 32 s; CI of adc0ca3 passed in 23 min 31 s, CI of 606054a in 21 min 46 s; `bash .ci/run` on d8d030c in a fresh clone with an empty HOME, beside the chip's release run: 14 passed, 0 failed, 26 min 44 s | CI of 75d1c95, ci30, CI of adc0ca3, CI of 606054a, ci_d8 | 75d1c95, 4753b03, adc0ca3, 606054a, d8d030c |
 
 Runs are listed in `runs/README.rst`, with a record of each.
 
