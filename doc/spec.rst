@@ -458,7 +458,7 @@ Floorplan
 
 The core is 1.5 times as tall as wide and is sized for 53% utilization, counting every standard cell of both levels and all twelve SRAMs over the core area. The SRAMs take 1.11 mm2. At about 20 um2 per cell, the 63,020 planned cells take 1.26 mm2, so the core needs about (1.11 + 1.26) / 0.53 = 4.5 mm2, or about 1,730 x 2,590 um. The exact outline is fixed at RTL freeze from the freeze netlist. It counts the chip's synthesized cells once its flip-flops have their scan twins, and each lane's cells as routed, since a lane enters the chip as a hardened block. At freeze that gave a core of 1,717.92 x 2,577.96 um and a die of 2,538.72 x 3,402.00 um (``scripts/outline.py``), and after the changes below 1,723.68 x 2,585.52 um and 2,544.48 x 3,409.56 um. That outline is fixed, and the floorplan stage places any later netlist in it; the hit scheduler of 492b86e fills it to 53.13%. The synthesized netlists alone, without scan and the lanes' tree and repair cells, would give 1,621.44 x 2,434.32 um.
 
-The bands run from south to north. They are given below for 1,500 x 2,250 um, the smallest core that holds them. In a larger core the lane blocks keep their size, the spine column takes the added width, and the south, middle and north bands share the added height as 280 to 230 to 60. The west part of every band is the spine column, 300 um wide, and the east part ends 40 um short of the east core edge.
+The bands run from south to north. They are given below for 1,500 x 2,260.56 um, the smallest core that holds them with the 5.28 um gap inside each pair of lanes. In a larger core the lane blocks keep their size, the spine column takes the added width, and the south, middle and north bands share the added height as 280 to 230 to 60. The west part of every band is the spine column, 300 um wide, and the east part ends 40 um short of the east core edge.
 
 .. list-table::
    :header-rows: 1
@@ -476,27 +476,27 @@ The bands run from south to north. They are given below for 1,500 x 2,250 um, th
      - spine, receiver A
      - lane block
    * - Lane 1
-     - 700 to 1,120
+     - 705.28 to 1,125.28
      - spine, receiver A
      - lane block
    * - Middle
-     - 1,120 to 1,350
+     - 1,125.28 to 1,355.28
      - spine, hit scheduler, configuration, cluster unit
      - cal A in MX at the bottom and cal B in R0 on top, with the calibration logic in the 101 um between their pin edges
    * - Lane 2
-     - 1,350 to 1,770
+     - 1,355.28 to 1,775.28
      - spine, receiver B
      - lane block
    * - Lane 3
-     - 1,770 to 2,190
+     - 1,780.56 to 2,200.56
      - spine, receiver B
      - lane block
    * - North
-     - 2,190 to 2,250
+     - 2,200.56 to 2,260.56
      - reset synchronizers and test control near the north pads
      -
 
-A lane block is 1,500 - 300 - 40 = 1,160 um wide and 420 um tall. Its queue SRAMs sit at its east end, queue A on top in R0 with its pins facing down and queue B at the bottom in MX with its pins facing up. The 146 um channel between them gives 2 x 136.97 + 146 = 420 um. The lane logic fills the west part (457 x 420 um) and the channel (703 x 146 um), about 0.29 mm2, which the 8,772 planned lane cells fill to about 60%. Every block is placed in R0, so adjacent lanes meet at SRAM edges without pins. The utilization and congestion of the placed lane are recorded in runs/.
+A lane block is 1,500 - 300 - 40 = 1,160 um wide and 420 um tall. Its queue SRAMs sit at its east end, queue A on top in R0 with its pins facing down and queue B at the bottom in MX with its pins facing up. The 146 um channel between them gives 2 x 136.97 + 146 = 420 um. The lane logic fills the west part (457 x 420 um) and the channel (703 x 146 um), about 0.29 mm2, which the 8,772 planned lane cells fill to about 60%. Every block is placed in R0. The queue SRAMs' wells and Metal2 reach the block's north and south edges, so the two lanes of a pair keep 5.28 um apart, the gap that every two facing macros keep for the kit's rules on wells (NBL.c, NW.b1 and NW.b) and on Metal2 (M2.b). In the fixed outline the two gaps come out of the north band. The utilization and congestion of the placed lane are recorded in runs/.
 
 The SRAMs block Metal1 to Metal4, and their pins are on Metal2 along one long edge. They are placed in R0 or MX only, so the pins face the logic that they serve. Metal2 and Metal4 are the vertical layers, so no north-south route crosses an SRAM, and east-west routes may cross one on Metal5 between the power straps. The spine column is kept clear of SRAMs from south to north and carries both corrected-hit buses, the configuration inputs and the four result buses. Each half of the chip needs about 280 of these wires (126 for the hit buses, 33 for configuration, 114 for two result buses and 6 event pulses), about a fifth of the 1,250 vertical tracks on Metal2 and Metal4 across 300 um. The 40 um east channel carries the east pads' connections to the south and middle bands.
 
@@ -513,7 +513,7 @@ The second held the cluster unit. It is the largest unit of the chip level, 20,9
 Power
 -----
 
-A ring on TopMetal1 and TopMetal2 surrounds the core and is fed by the four core supply pairs. TopMetal2 straps run east to west and TopMetal1 straps north to south. Metal1 rails run under the cells, and Metal5 straps cross every SRAM to reach its Metal4 supply pins. The lane's grid ends on TopMetal1, and the chip's TopMetal2 straps join it from above.
+A ring on TopMetal1 and TopMetal2 surrounds the core and is fed by the four core supply pairs. Its two lines are 10 um wide and 5 um apart, the space that the kit's rule TM2.bR wants beside a TopMetal2 line over 5 um wide along a run of more than 50 um. TopMetal2 straps run east to west and TopMetal1 straps north to south. Metal1 rails run under the cells, and Metal5 straps cross every SRAM to reach its Metal4 supply pins. The lane's grid ends on TopMetal1, and the chip's TopMetal2 straps join it from above.
 
 The static IR-drop limit of 3% per rail is shared between the levels because their drops add. The chip level may drop 2% to the lane's TopMetal1, and the lane 1% below it. A project script adds the two levels' drops, and another checks every supply pad against its DC current limit at the workload's power. Both results are recorded in runs/.
 

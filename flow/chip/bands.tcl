@@ -18,14 +18,24 @@ set east_edge [expr {$core_x1 - $east_channel}]
 set east_x0 [expr {$east_edge - $lane_w}]
 set spine_w [expr {$east_x0 - $core_x0}]
 
-# the height left beside the four lanes goes to the south, middle and north bands as 280 to 230 to 60
+# macros whose edges face each other keep a gap: the SRAMs' wells reach their edges, and so do the
+# lanes', whose queue SRAMs lie on the lanes' north and south edges; the kit's rules want 3.2 um of
+# PWell between buried n-layer regions (NBL.c), 1.8 um between NWells of different nets (NW.b1), and
+# 0.62 um between NWells of one net (NW.b), and Metal2 0.21 um (M2.b); the two lanes of a pair keep it
+# too, since one lane's queue A faces the other's queue B across it
+set macro_gap 5.28
+
+# the height left beside the four lanes goes to the south, middle and north bands as 280 to 230 to 60,
+# and the gap between the two lanes of each pair comes out of the north band
 set band_h [expr {$core_h - 4 * $lane_h}]
 set south_h [expr {floor($band_h * 280.0 / 570.0 / $row_height) * $row_height}]
 set middle_h [expr {floor($band_h * 230.0 / 570.0 / $row_height) * $row_height}]
-set north_h [expr {$band_h - $south_h - $middle_h}]
+set north_h [expr {$band_h - $south_h - $middle_h - 2 * $macro_gap}]
 
+# a pair of lanes, with the gap between them
+set pair_h [expr {2 * $lane_h + $macro_gap}]
 set south_y0 $core_y0
 set lanes_low_y0 [expr {$south_y0 + $south_h}]
-set middle_y0 [expr {$lanes_low_y0 + 2 * $lane_h}]
+set middle_y0 [expr {$lanes_low_y0 + $pair_h}]
 set lanes_high_y0 [expr {$middle_y0 + $middle_h}]
-set north_y0 [expr {$lanes_high_y0 + 2 * $lane_h}]
+set north_y0 [expr {$lanes_high_y0 + $pair_h}]

@@ -55,10 +55,10 @@ if {abs($utilization - 0.53) > 0.01} {
 }
 
 # the bands need the lane width, the 40 um east channel and a 300 um spine across, and four lanes
-# with 280, 230 and 60 um bands above one another
+# with 280, 230 and 60 um bands above one another and a 5.28 um gap inside each pair of lanes
 set lane_master [[ord::get_db] findMaster tully_lane]
 set fit_w [expr {[$lane_master getWidth] / double($dbu) + 40.0 + 300.0}]
-set fit_h [expr {4 * [$lane_master getHeight] / double($dbu) + 280.0 + 230.0 + 60.0}]
+set fit_h [expr {4 * [$lane_master getHeight] / double($dbu) + 280.0 + 230.0 + 60.0 + 2 * 5.28}]
 if {$fit_w > $core_w || $fit_h > $core_h} {
   fail [format "the bands need %.2f x %.2f um, more than the core" $fit_w $fit_h]
 }

@@ -30,11 +30,7 @@ proc place_macro {inst x y orientation} {
   place_inst -name [$inst getName] -location [list $x $y] -orientation $orientation -status FIRM
 }
 
-# macros whose edges meet keep a gap: the SRAMs' and the lanes' wells reach
-# their edges, and the kit's rules want 3.2 um of PWell between buried n-layer
-# regions (NBL.c) and 1.8 um between NWells of different nets (NW.b1);
-# abutting SRAMs and the calibration SRAMs on the lanes' edges broke both
-set macro_gap 5.28
+# macros keep the gap of bands.tcl, macro_gap, from each other
 
 # south band: out16 at the east end and out32 beside it, mirrored so that their pins face the logic above
 set out16 [find_macro RM_IHPSG13_2P_512x16* out16]
@@ -63,7 +59,7 @@ if {[lsort -integer [lmap lane $lanes {lindex $lane 0}]] ne {0 1 2 3}} {
 foreach lane $lanes {
   lassign $lane index inst
   set base [expr {$index < 2 ? $lanes_low_y0 : $lanes_high_y0}]
-  place_macro $inst $east_x0 [expr {$base + ($index % 2) * $lane_h}] R0
+  place_macro $inst $east_x0 [expr {$base + ($index % 2) * ($lane_h + $macro_gap)}] R0
 }
 
 # rows stop 5 um short of every macro
@@ -99,9 +95,7 @@ foreach inst $macros {
         [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
       fail "$name overlaps [$other getName]"
     }
-    # the gap between an SRAM's edge and its neighbour's; the lanes' own
-    # layouts abut with no well marker in the kit's deck, so two lanes may
-    if {[[$inst getMaster] getName] eq "tully_lane" && [[$other getMaster] getName] eq "tully_lane"} continue
+    # the gap between a macro's edge and its neighbour's, lanes included
     set dx [expr {max([$box xMin] - [$other_box xMax], [$other_box xMin] - [$box xMax])}]
     set dy [expr {max([$box yMin] - [$other_box yMax], [$other_box yMin] - [$box yMax])}]
     if {max($dx, $dy) < round($macro_gap * $dbu) - 1} {

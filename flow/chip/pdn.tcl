@@ -5,8 +5,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core ring, straps and rails
+# the ring's two 10 um lines keep 5.0 um apart, the space that the kit's rule TM2.bR wants beside a
+# TopMetal2 line over 5.0 um wide along a run of more than 50 um
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 5.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 5.0 \
   -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 18.9 -extend_to_core_ring
