@@ -21,7 +21,7 @@ CHIP_OPENROAD := CHIP_BUILD=$(abspath $(CHIP_BUILD)) CHIP_REGIONS=$(CHIP_REGIONS
 	CHIP_LANE_DB=$(abspath $(CHIP_LANE_DB)) FLOW_HOME=$(FLOW_HOME) \
 	/usr/bin/time -f "run time %e s" openroad -exit -no_splash -threads 4
 
-.PHONY: chip-synth chip-floorplan chip-place chip-report chip-cts chip-groute chip-route chip-final chip-gds chip-picture chip-force
+.PHONY: chip-synth chip-floorplan chip-floorplan-gds chip-place chip-report chip-cts chip-groute chip-route chip-final chip-gds chip-picture chip-force
 
 chip-synth: $(CHIP_BUILD)/1_synth.v
 chip-floorplan: $(CHIP_BUILD)/4_pdn.odb
@@ -324,20 +324,44 @@ CHIP_INPUTS_gds := $(CHIP_BUILD)/9_final.def $(CHIP_LEFS) $(CHIP_GDS_CELLS) $(CH
 	$(CHIP_FLOW)/finish_gds.sh $(CHIP_FLOW)/finish_gds.py
 $(CHIP_BUILD)/gds.inputs.sha: $(CHIP_BUILD)/9_final.def
 
+# stream DEF $(1) into GDS $(2) with the cells' layouts, log $(3); the technology file lists its LEFs
+# relative to the DEF's folder, so the DEF lies in the build folder
+define chip_stream
+python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	--output $(CHIP_BUILD)/objects/klayout.lyt --lef-files $(CHIP_LEFS) \
+	--reference-dir $(CHIP_BUILD) --map-files $(CHIP_LAYER_MAP)
+GDS_ALLOW_EMPTY='$(CHIP_GDS_EMPTY)' /usr/bin/time -f "run time %e s" klayout -zz \
+	-rd design_name=tully_ptr -rd in_def=$(1) \
+	-rd in_files="$(CHIP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(2) \
+	-rd tech_file=$(CHIP_BUILD)/objects/klayout.lyt -rd layer_map=$(CHIP_LAYER_MAP) \
+	-r $(FLOW_HOME)/util/def2stream.py > $(3) 2>&1 || (tail -30 $(3); exit 1)
+endef
+
 $(CHIP_BUILD)/8_final.gds: $(CHIP_BUILD)/gds.inputs.sha
 	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/objects
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-		--output $(CHIP_BUILD)/objects/klayout.lyt --lef-files $(CHIP_LEFS) \
-		--reference-dir $(CHIP_BUILD) --map-files $(CHIP_LAYER_MAP)
-	GDS_ALLOW_EMPTY='$(CHIP_GDS_EMPTY)' /usr/bin/time -f "run time %e s" klayout -zz \
-		-rd design_name=tully_ptr -rd in_def=$(CHIP_BUILD)/9_final.def \
-		-rd in_files="$(CHIP_GDS_CELLS)" -rd seal_file="" -rd out_file=$(CHIP_BUILD)/objects/8_streamed.gds \
-		-rd tech_file=$(CHIP_BUILD)/objects/klayout.lyt -rd layer_map=$(CHIP_LAYER_MAP) \
-		-r $(FLOW_HOME)/util/def2stream.py > $(CHIP_BUILD)/logs/gds.log 2>&1 \
-		|| (tail -30 $(CHIP_BUILD)/logs/gds.log; exit 1)
+	$(call chip_stream,$(CHIP_BUILD)/9_final.def,$(CHIP_BUILD)/objects/8_streamed.gds,$(CHIP_BUILD)/logs/gds.log)
 	bash $(CHIP_FLOW)/finish_gds.sh $(CHIP_BUILD)/objects/8_streamed.gds $(CHIP_BUILD)/objects/8_final.gds $(CHIP_BUILD)/gds_work \
 		> $(CHIP_BUILD)/logs/finish_gds.log 2>&1 || { tail -30 $(CHIP_BUILD)/logs/finish_gds.log; exit 1; }
 	mv $(CHIP_BUILD)/objects/8_final.gds $@
+
+# the floorplan streamed with its macros, pads and supply grid but no standard cells (flow/chip/floorplan_def.tcl),
+# with seal ring and no fill; the kit's main and maximal decks on the windows of finish_gds.py (the gaps between
+# facing macros and the core ring's sides among them) and its own TM2.bR check, so that a floorplan's rule misses
+# show before placement; the stage fails on a marker
+CHIP_INPUTS_floorplan_gds := $(CHIP_BUILD)/4_pdn.odb $(CHIP_LEFS) $(CHIP_GDS_CELLS) $(CHIP_LAYER_MAP) \
+	$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/util/def2stream.py \
+	$(CHIP_FLOW)/finish_gds.sh $(CHIP_FLOW)/finish_gds.py $(CHIP_FLOW)/floorplan_def.tcl
+$(CHIP_BUILD)/floorplan_gds.inputs.sha: $(CHIP_BUILD)/4_pdn.odb
+chip-floorplan-gds: $(CHIP_BUILD)/4_pdn.gds
+$(CHIP_BUILD)/4_pdn.gds: $(CHIP_BUILD)/floorplan_gds.inputs.sha
+	@mkdir -p $(CHIP_BUILD)/logs $(CHIP_BUILD)/objects
+	CHIP_BUILD=$(CHIP_BUILD) openroad -exit -no_splash $(CHIP_FLOW)/floorplan_def.tcl > $(CHIP_BUILD)/logs/4_pdn_def.log 2>&1 \
+		|| (tail -30 $(CHIP_BUILD)/logs/4_pdn_def.log; exit 1)
+	$(call chip_stream,$(CHIP_BUILD)/4_pdn.def,$(CHIP_BUILD)/objects/4_pdn_streamed.gds,$(CHIP_BUILD)/logs/4_pdn_gds.log)
+	bash $(CHIP_FLOW)/finish_gds.sh --early $(CHIP_BUILD)/objects/4_pdn_streamed.gds $(CHIP_BUILD)/objects/4_pdn.gds \
+		$(CHIP_BUILD)/floorplan_gds_work > $(CHIP_BUILD)/logs/4_pdn_finish.log 2>&1 \
+		|| { tail -30 $(CHIP_BUILD)/logs/4_pdn_finish.log; exit 1; }
+	mv $(CHIP_BUILD)/objects/4_pdn.gds $@
 
 # picture of the final chip for the run records
 chip-picture: $(CHIP_BUILD)/8_final.gds

@@ -125,14 +125,18 @@ def count_markers(report, inside):
     database.load(report)
     found = {}
     for item in database.each_item():
+        # a value carries one kind of geometry, and its getters of the other kinds give empty or
+        # zero-length shapes at the origin, which must not join the marker's box
         box = pya.DBox()
         for value in item.each_value():
-            for geometry in (value.box(), value.polygon(), value.edge(), value.edge_pair()):
-                if geometry is not None:
-                    box += geometry.bbox()
+            for holds, geometry in ((value.is_box, value.box), (value.is_polygon, value.polygon), (value.is_path, value.path),
+                                    (value.is_edge, value.edge), (value.is_edge_pair, value.edge_pair), (value.is_text, value.text)):
+                if holds():
+                    box += geometry().bbox()
         cell = database.cell_by_id(item.cell_id())
         places = [reference.trans for reference in cell.each_reference()] or [pya.DCplxTrans()]
-        hits = 1 if inside is None else sum((place * box).inside(inside) for place in places)
+        # a marker with no geometry is counted wherever it is
+        hits = 1 if inside is None or box.empty() else sum((place * box).inside(inside) for place in places)
         if hits:
             name = database.category_by_id(item.category_id()).name()
             found[name, cell.name()] = found.get((name, cell.name()), 0) + hits
@@ -145,6 +149,8 @@ def count_markers(report, inside):
 if "markers" in globals():
     count_markers(markers, pya.DBox(*map(float, inside.split(","))) if "inside" in globals() else None)
 
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
 layout = pya.Layout()
 layout.read(input)
 if not layout.has_cell(TOP):
@@ -157,19 +163,26 @@ die = boundary.bbox() if not boundary.is_empty() else top.bbox()
 say(f"die {die.to_dtype(layout.dbu)} from {input}")
 
 # seal ring
-# the kit's PCell lays its length along x, so the die's width goes in as the height
-ring_file = os.path.join(work, "seal_ring.gds")
-runpy.run_path(os.path.join(os.environ["KLAYOUT_PATH"], "tech", "scripts", "sealring.py"),
-               init_globals={"width": die.height() * layout.dbu, "height": die.width() * layout.dbu, "output": ring_file})
-rings = pya.Layout()
-rings.read(ring_file)
-ring = layout.create_cell(f"{TOP}_seal_ring")
-ring.copy_tree(rings.cell("sealring"))
-rings._destroy()
-shift = pya.Trans(die.p1 - pya.Point())
+# a finished layout (check set) keeps its own; otherwise the kit's PCell, which lays its length along x,
+# so that the die's width goes in as the height
+if "check" in globals():
+    placed = [instance for instance in top.each_inst() if instance.cell.name == f"{TOP}_seal_ring"]
+    if len(placed) != 1:
+        stop(f"{input} holds {len(placed)} instances of {TOP}_seal_ring, not one")
+    ring, shift = placed[0].cell, placed[0].trans
+else:
+    ring_file = os.path.join(work, "seal_ring.gds")
+    runpy.run_path(os.path.join(os.environ["KLAYOUT_PATH"], "tech", "scripts", "sealring.py"),
+                   init_globals={"width": die.height() * layout.dbu, "height": die.width() * layout.dbu, "output": ring_file})
+    rings = pya.Layout()
+    rings.read(ring_file)
+    ring = layout.create_cell(f"{TOP}_seal_ring")
+    ring.copy_tree(rings.cell("sealring"))
+    rings._destroy()
+    shift = pya.Trans(die.p1 - pya.Point())
+    top.insert(pya.CellInstArray(ring.cell_index(), shift))
 if ring.bbox().transformed(shift) != die:
     stop(f"the seal ring spans {ring.dbbox()}, not the die {die.to_dtype(layout.dbu)}")
-top.insert(pya.CellInstArray(ring.cell_index(), shift))
 ring_shapes = pya.Region()
 for index, info in zip(layout.layer_indexes(), layout.layer_infos()):
     if info.datatype != 4:
@@ -192,78 +205,108 @@ metal_room = frame - pads_and_srams.sized(um(1.0)) - drawn([(160, 0)])
 say(f"{cells.count()} cell outlines, {mm2(metal_room):.3f} mm2 open to metal fill")
 
 # the fill cell joins the top cell last, so that the searches for metal never walk through it
-fill_cell = layout.create_cell(f"{TOP}_fill")
-
-# activ and gatpoly
-# each activ square sits under a gatpoly square 0.2 um larger all round, which GFil.j allows
+fill_cell = layout.create_cell(f"{TOP}_fill") if "check" not in globals() else None
 feol_room = frame - cells.merged().sized(um(1.5)) - pads_and_srams.sized(um(1.5)) - drawn([(1, 23), (5, 23)])
-square = pattern(f"{TOP}_fill_activ", [((1, 22), (0.2, 0.2, 3.6, 3.6)), ((5, 22), (0.0, 0.0, 3.8, 3.8))])
-fill(fill_cell, feol_room, square, (3.8, 3.8), (4.8, 4.8), 0.0)
-say(f"activ and gatpoly: {mm2(feol_room):.3f} mm2 open")
 
-# metal1 to metal5
-# 3 um squares at the widest pitch that brings the layer to 42% of the die, then 1.2 um squares
-# in narrow gaps; a layer that can't reach 42% takes the 3.6 um pitch (0.6 um apart, as MFil.b
-# allows), and the deck judges it. On the routed chip (run chip_final_10a) Metal2 reached 31.6% of
-# the die at the 4.0 um pitch, under the 35% of M2.j, with windows over the logic column under 25%.
-# later fill keeps 0.42 um (MFil.b) or half the large pitch's gap from the large squares, whichever is
-# more, since a thinner margin leaves a mesh between the squares that takes a minute to search and holds nothing
-target = 0.42 * die.area()
-for number in (8, 10, 30, 50, 67):
-    room, covered = free_area(metal_room - drawn([(number, 23), (number, 24)]) - drawn([(26, 0)]).sized(um(1.0)),
-                              [(number, 0), (number, 2)], 0.42)
-    large = pattern(f"{TOP}_fill_{number}_large", [((number, 22), (0.0, 0.0, 3.0, 3.0))])
-    layer = layout.create_cell(f"{TOP}_fill_{number}")
-    # Metal2 and Metal3 carry the logic column's wiring, and its 800 um windows fell under the 25% of
-    # MFil.h at any wider pitch (run chip_final_10a), so they take the densest pitch throughout
-    for pitch in ((3.6,) if number in (10, 30) else (5.0, 4.5, 4.2, 4.0, 3.8, 3.6)):
-        layer.clear_insts()
-        left = fill(layer, room, large, (3.0, 3.0), (pitch, pitch), max((pitch - 3.0) / 2, 0.42))
-        filled = sum(instance.cell_inst.size() for instance in layer.each_inst()) * um(3.0) ** 2
-        if covered + filled >= target:
-            break
-    # squares on the fixed grid miss most corridors between the logic column's wires, which left windows
-    # there under MFil.h, so the corridors of metal2 and metal3 take strips instead of small squares
-    if number in (10, 30):
-        corridors = strips(left, number == 10)
-        layer.shapes(layout.layer(number, 22)).insert(corridors)
-        extra = f", {corridors.area() / die.area() * 100:.2f}% in {corridors.count()} strips"
+
+def lay_fill():
+    # activ and gatpoly
+    # each activ square sits under a gatpoly square 0.2 um larger all round, which GFil.j allows
+    square = pattern(f"{TOP}_fill_activ", [((1, 22), (0.2, 0.2, 3.6, 3.6)), ((5, 22), (0.0, 0.0, 3.8, 3.8))])
+    fill(fill_cell, feol_room, square, (3.8, 3.8), (4.8, 4.8), 0.0)
+    say(f"activ and gatpoly: {mm2(feol_room):.3f} mm2 open")
+
+    # metal1 to metal5
+    # 3 um squares at the widest pitch that brings the layer to 42% of the die, then 1.2 um squares
+    # in narrow gaps; a layer that can't reach 42% takes the 3.6 um pitch (0.6 um apart, as MFil.b
+    # allows), and the deck judges it. On the routed chip (run chip_final_10a) Metal2 reached 31.6% of
+    # the die at the 4.0 um pitch, under the 35% of M2.j, with windows over the logic column under 25%.
+    # later fill keeps 0.42 um (MFil.b) or half the large pitch's gap from the large squares, whichever is
+    # more, since a thinner margin leaves a mesh between the squares that takes a minute to search and holds nothing
+    target = 0.42 * die.area()
+    for number in (8, 10, 30, 50, 67):
+        room, covered = free_area(metal_room - drawn([(number, 23), (number, 24)]) - drawn([(26, 0)]).sized(um(1.0)),
+                                  [(number, 0), (number, 2)], 0.42)
+        large = pattern(f"{TOP}_fill_{number}_large", [((number, 22), (0.0, 0.0, 3.0, 3.0))])
+        layer = layout.create_cell(f"{TOP}_fill_{number}")
+        # Metal2 and Metal3 carry the logic column's wiring, and its 800 um windows fell under the 25% of
+        # MFil.h at any wider pitch (run chip_final_10a), so they take the densest pitch throughout
+        for pitch in ((3.6,) if number in (10, 30) else (5.0, 4.5, 4.2, 4.0, 3.8, 3.6)):
+            layer.clear_insts()
+            left = fill(layer, room, large, (3.0, 3.0), (pitch, pitch), max((pitch - 3.0) / 2, 0.42))
+            filled = sum(instance.cell_inst.size() for instance in layer.each_inst()) * um(3.0) ** 2
+            if covered + filled >= target:
+                break
+        # squares on the fixed grid miss most corridors between the logic column's wires, which left windows
+        # there under MFil.h, so the corridors of metal2 and metal3 take strips instead of small squares
+        if number in (10, 30):
+            corridors = strips(left, number == 10)
+            layer.shapes(layout.layer(number, 22)).insert(corridors)
+            extra = f", {corridors.area() / die.area() * 100:.2f}% in {corridors.count()} strips"
+        else:
+            small = pattern(f"{TOP}_fill_{number}_small", [((number, 22), (0.0, 0.0, 1.2, 1.2))])
+            fill(layer, left, small, (1.2, 1.2), (1.8, 1.8), 0.6)
+            extra = ""
+        fill_cell.insert(pya.CellInstArray(layer.cell_index(), pya.Trans()))
+        say(f"metal {number}: {mm2(room):.3f} mm2 open, {covered / die.area() * 100:.2f}% drawn, "
+            f"{filled / die.area() * 100:.2f}% in large squares at a {pitch} um pitch{extra}")
+
+    # topmetal1 and topmetal2
+    # plates 3.05 um apart, as in the kit's own fill, whose notes say that 3.0 exactly gives stray markers
+    for number in (126, 134):
+        room, covered = free_area(metal_room - drawn([(number, 23), (number, 24)]) - drawn([(26, 0)]).sized(um(4.9)),
+                                  [(number, 0), (number, 2)], 3.0)
+        plate = pattern(f"{TOP}_fill_{number}", [((number, 22), (0.0, 0.0, 5.0, 10.0))])
+        fill(fill_cell, room, plate, (5.0, 10.0), (8.05, 13.05), 0.0)
+        say(f"topmetal {number}: {mm2(room):.3f} mm2 open, {covered / die.area() * 100:.2f}% drawn")
+
+
+# an early layout (nofill set, for a floorplan's stream) takes the seal ring and the windows, and no fill;
+# a finished layout (check set) is read as it is, and only its windows and the own check below are written
+if "check" in globals():
+    say("check: the finished layout as it is, no fill added and no layout written")
+else:
+    if "nofill" in globals():
+        say("no fill: an early layout")
     else:
-        small = pattern(f"{TOP}_fill_{number}_small", [((number, 22), (0.0, 0.0, 1.2, 1.2))])
-        fill(layer, left, small, (1.2, 1.2), (1.8, 1.8), 0.6)
-        extra = ""
-    fill_cell.insert(pya.CellInstArray(layer.cell_index(), pya.Trans()))
-    say(f"metal {number}: {mm2(room):.3f} mm2 open, {covered / die.area() * 100:.2f}% drawn, "
-        f"{filled / die.area() * 100:.2f}% in large squares at a {pitch} um pitch{extra}")
+        lay_fill()
 
-# topmetal1 and topmetal2
-# plates 3.05 um apart, as in the kit's own fill, whose notes say that 3.0 exactly gives stray markers
-for number in (126, 134):
-    room, covered = free_area(metal_room - drawn([(number, 23), (number, 24)]) - drawn([(26, 0)]).sized(um(4.9)),
-                              [(number, 0), (number, 2)], 3.0)
-    plate = pattern(f"{TOP}_fill_{number}", [((number, 22), (0.0, 0.0, 5.0, 10.0))])
-    fill(fill_cell, room, plate, (5.0, 10.0), (8.05, 13.05), 0.0)
-    say(f"topmetal {number}: {mm2(room):.3f} mm2 open, {covered / die.area() * 100:.2f}% drawn")
+    # the fill cell holds plain shapes
+    fill_cell.flatten(True)
+    top.insert(pya.CellInstArray(fill_cell.cell_index(), pya.Trans()))
+    for info in sorted(layout.layer_infos(), key=lambda info: (info.layer, info.datatype)):
+        shapes = fill_cell.shapes(layout.layer(info))
+        if info.datatype == 22 and not shapes.is_empty():
+            area = pya.Region(shapes)
+            area.merged_semantics = False
+            say(f"fill {info}: {shapes.size()} shapes, {area.area() / die.area() * 100:.2f}% of the die")
 
-# the fill cell holds plain shapes
-fill_cell.flatten(True)
-top.insert(pya.CellInstArray(fill_cell.cell_index(), pya.Trans()))
-for info in sorted(layout.layer_infos(), key=lambda info: (info.layer, info.datatype)):
-    shapes = fill_cell.shapes(layout.layer(info))
-    if info.datatype == 22 and not shapes.is_empty():
-        area = pya.Region(shapes)
-        area.merged_semantics = False
-        say(f"fill {info}: {shapes.size()} shapes, {area.area() / die.area() * 100:.2f}% of the die")
+    layout.write(output, options)
+    say(f"wrote {output}")
 
-options = pya.SaveLayoutOptions()
-options.write_context_info = False
-layout.write(output, options)
-say(f"wrote {output}")
+# TM2.bR of the kit's layout rules (a TopMetal2 line wider than 5.0 um keeps 5.0 um from its neighbour
+# over a parallel run of more than 50.0 um), as an own check on the top cell's own TopMetal2, the core
+# ring and straps: the kit's deck, whose rule pairs the layer with its own wide parts in a separation check,
+# found no TM2.bR marker on a ring whose two 10 um lines stood 3.0 um apart, and this check found two
+# (run fp_gds_30b)
+tm2 = pya.Region(top.shapes(layout.layer(134, 0))).merged()
+wide_tm2 = tm2.sized(-um(2.5)).sized(um(2.5)).sized(1)
+close = tm2.space_check(um(5.0), min_projection=um(50.0) + 1)
+with open(os.path.join(work, "tm2_br.txt"), "w") as listing:
+    found = 0
+    for pair in close.each():
+        ends = [pya.Box(edge.p1, edge.p2).center() for edge in (pair.first, pair.second)]
+        if any(not wide_tm2.interacting(pya.Region(pya.Box(end, end).enlarged(1))).is_empty() for end in ends):
+            found += 1
+            listing.write(f"TM2.bR at {pair.bbox().center().to_dtype(layout.dbu)}: lines {pair.distance() * layout.dbu:.3f} um apart\n")
+    listing.write(f"TM2.bR own check: {found} places on {tm2.count()} TopMetal2 polygons of the top cell\n")
+say(f"TM2.bR own check: {found} places, see {os.path.join(work, 'tm2_br.txt')}")
 
-# windows for the main deck
-# a corner of the seal ring with its pad, the fill between the pads and the core, and fill over a lane's cells;
-# each window gets the whole seal ring, and markers are judged 10 um clear of the cut edges,
-# where clipped cells break rules of their own
+# windows for the kit's decks
+# a corner of the seal ring with its pad, the fill between the pads and the core, fill over a lane's cells,
+# the gap between every two macros whose edges face each other within 12 um, along their whole facing run,
+# and the middle of each side of the core ring; each window gets the whole seal ring, and markers are judged
+# 10 um clear of the cut edges, where clipped cells break rules of their own
 windows = {"corner": pya.Box(die.left, die.bottom, die.left + um(340), die.bottom + um(340))}
 strip = feol_room & pya.Region(pya.Box(die.left, die.bottom + um(300), die.left + um(600), die.top - um(300)))
 if not strip.is_empty():
@@ -273,6 +316,43 @@ lanes = outlines("tully_lane$")
 if not lanes.is_empty():
     middle = pya.Point(lanes[0].bbox().left + um(200), lanes[0].bbox().center().y)
     windows["lane"] = pya.Box(middle, middle).enlarged(um(120), um(120))
+macros = sorted((instance.bbox() for instance in top.each_inst() if re.match(r"(RM_IHPSG13_|tully_lane$)", instance.cell.name)),
+                key=lambda box: (box.left, box.bottom))
+gaps = 0
+for index, box in enumerate(macros):
+    for other in macros[index + 1:]:
+        apart_x = max(other.left - box.right, box.left - other.right)
+        apart_y = max(other.bottom - box.top, box.bottom - other.top)
+        if max(apart_x, apart_y) > um(12.0):
+            continue
+        # the whole facing run and 20 um beyond its ends, 30 um to each side of the gap's middle; the
+        # markers of abutting lanes lay only where features of their queue SRAMs met, far from the middle
+        run = pya.Box(max(box.left, other.left), max(box.bottom, other.bottom),
+                      min(box.right, other.right), min(box.top, other.top))
+        middle = run.center()
+        if apart_y >= apart_x:
+            window = pya.Box(run.left - um(20), middle.y - um(30), run.right + um(20), middle.y + um(30))
+        else:
+            window = pya.Box(middle.x - um(30), run.bottom - um(20), middle.x + um(30), run.top + um(20))
+        gaps += 1
+        windows[f"gap{gaps}"] = window
+# the ring's lines are the top cell's TopMetal2 boxes (134/0) along the south and north sides and its
+# TopMetal1 boxes (126/0) along the west and east sides, over half the die long and over 5 um wide
+centre = die.center()
+for number, along, sides in ((134, True, ("south", "north")), (126, False, ("west", "east"))):
+    lines = [shape.bbox() for shape in top.shapes(layout.layer(number, 0)).each()
+             if (shape.bbox().width() if along else shape.bbox().height()) > (die.width() if along else die.height()) // 2
+             and (shape.bbox().height() if along else shape.bbox().width()) > um(5.0)]
+    for side in sides:
+        low = side in ("south", "west")
+        mine = [line for line in lines if (line.center().y < centre.y if along else line.center().x < centre.x) == low]
+        if not mine:
+            stop(f"no ring line on the {side} side")
+        span = pya.Box()
+        for line in mine:
+            span += line
+        middle = pya.Point(centre.x, span.center().y) if along else pya.Point(span.center().x, centre.y)
+        windows[f"ring_{side}"] = pya.Box(middle, middle).enlarged(um(120), um(120))
 top.name = f"{TOP}_whole"
 with open(os.path.join(work, "windows.txt"), "w") as listing:
     for name, box in windows.items():

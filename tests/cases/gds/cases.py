@@ -33,3 +33,19 @@ if "die" in globals():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
     layout.write(die, options)
+
+# a finished layout spoilt in one way: a TopMetal2 line 3 um above the strap at y = 200 um along its whole
+# run (kind tm2), or two Metal1 squares 0.1 um apart at (450, 200) um, inside the window on the middle of
+# the south straps and far from the origin (kind metal1)
+if "spoil" in globals():
+    layout = pya.Layout()
+    layout.read(spoil)
+    top = layout.cell(TOP)
+    if kind == "tm2":
+        top.shapes(layout.layer(134, 0)).insert(pya.DBox(100, 213, 800, 223))
+    elif kind == "metal1":
+        top.shapes(layout.layer(8, 0)).insert(pya.DBox(450, 200, 451, 201))
+        top.shapes(layout.layer(8, 0)).insert(pya.DBox(451.1, 200, 452.1, 201))
+    else:
+        raise ValueError(f"no spoil of kind {kind}")
+    layout.write(output, options)
