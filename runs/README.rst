@@ -1457,5 +1457,105 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - README (targets)
+   * - fp_gds_30b
+     - tully_ptr
+     - make chip-floorplan-gds (e03fc33) on chip_30b's floorplan (the flow of 6ac67c6 to the power grid): GDS FINISH FAIL, 76 M2.b and 4 NW.b markers in each of the two lane-pair gap windows, the own TM2.bR check 2 places at (1272.24, 395.52) and (1272.24, 3014.04); no marker of the maximal deck
+     - not run
+     - not run
+     - not run
+     - not run
+     - FAIL
+     - not recorded
+     - chip_36.rst
+   * - fp_gds_36
+     - tully_ptr
+     - make chip-floorplan-gds (e03fc33) on the floorplan of 3779cf9: GDS FINISH PASS, 0 markers of the main and maximal decks in 13 windows, TM2.bR 0 places
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (windows)
+     - not recorded
+     - chip_36.rst
+   * - nwell_30b, nwell_36
+     - tully_ptr
+     - the kit's main deck with only its nwell table on the whole floorplan stream of chip_30b and of 3779cf9 (about 12 min each at four threads): 8 NW.b markers on the lane-pair edges of chip_30b, none there on the new floorplan; 6 NW.b and 41 NW.b1 in each at the origin, where the streams still held standard cells
+     - not run
+     - not run
+     - not run
+     - not run
+     - see stage
+     - not recorded
+     - chip_36.rst
+   * - chip_36
+     - tully_ptr
+     - make chip-gds on 3779cf9's floorplan (lanes of a pair 5.28 um apart, ring lines 5.0 um apart) to the final GDS; flow estimate at the end +0.03 and +0.04
+     - -0.99 (global route)
+     - -16.38
+     - -0.13
+     - 0
+     - 0 (router)
+     - not recorded
+     - chip_36.rst
+   * - gds_36
+     - tully_ptr
+     - finish_gds.sh (e03fc33) on chip_36's final GDS: GDS FINISH PASS, density passes (Activ 41.17%, Metal1 41.84%), 0 markers of the main and maximal decks in 13 windows, TM2.bR 0 places
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 (windows)
+     - not recorded
+     - chip_36.rst
+   * - ptr_t36
+     - tully_ptr
+     - signoff --only timing,routing,antenna,placement on chip_36's 9_final before the GDS: 11 passed
+     - +0.019
+     - 0
+     - +0.041
+     - 0
+     - not run
+     - not recorded
+     - chip_36.rst
+   * - lane_so_36
+     - tully_lane
+     - whole sign-off of the unchanged lane (build/signoff/lane, for the own checks of both levels), at three jobs: SIGNOFF PASS, 29 passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (targets)
+   * - antenna_36, scan_36, outline_36
+     - tully_ptr
+     - scripts/antenna_strict.sh --threads 2 on chip_36's GDS: ANTENNA PASS, 10 markers at 200.3, none over 220; scan_shift.sh: SCAN PASS, 5,065 and 5,064 cycles, 0 mismatches; outline.py: OUTLINE PASS
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_36.rst
+   * - flat_36
+     - both
+     - scripts/flat_timing.sh on ptr_so_36 and lane_so_36: FLAT PASS, setup +0.019, hold +0.028 (func and shift)
+     - +0.019
+     - 0
+     - +0.028
+     - not run
+     - not run
+     - not recorded
+     - chip_36.rst
+   * - ci36
+     - both
+     - bash .ci/run on e03fc33 in a fresh clone with an empty HOME, beside chip_36's later stages: 14 passed, 0 failed, 1,611 s
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - README (targets)
 
-Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, chip_30b, which ptr_so_30c signed off). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).
+Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, chip_36, run gds_36). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

@@ -8,8 +8,9 @@ The routed lane is in `runs/tully_lane.png`.
 
 ## Status
 
-The chip's layout on the scheduler of commit 492b86e, placed in the freeze outline (chip_30b, `runs/chip_30.rst`), passes its whole sign-off with `--record` (run ptr_so_30c): setup +0.042 ns, hold +0.041 ns, 78.68 mW, die 8.6756e+06 um2 (8,675,557 um2 by the outline script). `signoff run --release` of the chip on this layout passes as well (run ptr_rel_30c: 31 checks, its figures within the record), and the lane passes its whole sign-off and its release run. Release 1.0 is not declared, since the scheduler misses the 40 MHz capacity aim below.
+The chip's current layout is chip_36 (`runs/chip_36.rst`): the scheduler of commit 492b86e in the freeze outline, with 5.28 um between the lanes of each pair and the core ring's lines 5.0 um apart (commit 3779cf9). Its GDS passes `flow/chip/finish_gds.sh` with the kit's main and maximal decks on every gap between facing macros and on the core ring, and the own TM2.bR check (GDS FINISH PASS, run gds_36). Its whole sign-off with `--record` (run ptr_so_36) had passed every check that had ended, 26 of them, when this was written, with the last of drc's decks still running; chip_36 is not signed off until that run ends with SIGNOFF PASS. Its partial sign-off before the GDS passed 11 of 11 checks, setup +0.019 ns and hold +0.041 ns (ptr_t36). The layout before it, chip_30b (`runs/chip_30.rst`), passed its whole sign-off (ptr_so_30c) and its release run (ptr_rel_30c), but its GDS breaks three of the kit's rules that sign-off does not show (Known issues below). The lane passes its whole sign-off (lane_so_36 on the unchanged lane, as lane_so_3 before) and its release run. Release 1.0 is not declared, since the scheduler misses the 40 MHz capacity aim below.
 
+- chip_36, on chip_30's synthesis netlist with the flow of 3779cf9 and the GDS stage of e03fc33: global route -0.99 ns (TNS -16.38), hold -0.13 ns, no overflow; detailed route clean in 12,375 s; every later route clean, and the flow's timing of the result +0.03 ns setup and +0.04 ns hold. Own checks on it: SCAN PASS (scan_36), OUTLINE PASS (outline_36), ANTENNA PASS (10 markers at 200.3, none over 220; antenna_36), FLAT PASS (setup +0.019 ns, hold +0.028 ns; flat_36). IR and pad currents read the end of ptr_so_36 and were not run.
 - The hit scheduler takes the two ends in time order. A head waits while the other FIFO's head is a word other than a hit (a configuration, reserved or discarded word), and while it is an earlier hit, unless that hit is taken in the same cycle and the word behind it in its FIFO is known to be no earlier. Each receive FIFO gives its second word, and the scheduler registers the orders of the heads and second words, so the order is known in the cycle after a pop (commit 492b86e, `runs/scheduler_order.rst`). Before, a later head was taken beside an earlier one, or beside a configuration, reserved or discarded word, ahead of earlier hits that the scheduler could not see, and a pair could be lost with no counter. The bench cases later_head, later_head_reserved and later_head_read fail in every try on 422f191 (run tb30_pre) and pass on 492b86e (tb30_fix). Bench 18 of 18, lines 99.32%, branches 97.86%, mutants 29 of 30 and 17 of 20 with the four proved survivors (run fn30b); latency 10 cycles in each lane; 16.667 M hits/s per end; the hold line bound is proven again (line_bound_30). On the new run's global-route database, sign-off's structure, size, equiv, rtl and crossings checks pass, the last once two synchronizer names that synthesis no longer makes were taken out of the configuration (runs logic30 and logic30b, commit 4753b03).
 - At a 40 MHz core the new rule drops more hits than the old one: 4,421 of 12,800 in the bench's bursts, against 4,147 on 422f191 in the same run (and 4,107 in run tb_fix). This misses the aim of keeping the old capacity. Even a scheduler that compares the word behind the earlier head in the take cycle drops 4,343 (`runs/scheduler_order.rst` gives the cause).
 - chip_30b, on chip_30's synthesis netlist, with the flow of ddcd1ad to the global route, of 84b7469 from the detailed route to the final setup stage, and of e862a0c for the SRAM diode stage: core 1,723.68 x 2,585.52 um at 53.13%; global route -0.97 ns (TNS -11.3) with no overflow; detailed route clean in 10,061 s; the stages from the ECO to the final setup stage in 9,782 s, every route clean, and the flow's timing of the result +0.04 ns setup and +0.04 ns hold.
@@ -42,11 +43,22 @@ Known weaknesses:
 - The bench has 12 runs, the most that sign-off's design check takes, so the new cases share runs: stall_pairs runs first in the stall run and the three later_head cases last, config_order first in the 40 MHz run, and the two mixed runs became one run of two mixed sequences from seed 4 (seed 5 is no longer used). The stall run ends at 1.63 ms of the bench's 2 ms watchdog.
 - The bus plan's tables (`doc/bus_plan.rst`) report neither slew nor coupling, nor mode shift.
 - The chip's timing models in the hand-off carry no arc from `tx_clk` to `tx_clk_out`, because the forwarded clock is a generated clock on that port (`runs/handoff.rst`).
+- The gap of 5.28 um inside each pair of lanes is not a multiple of the chip's 0.42 um horizontal track pitch, so lanes 1, 2 and 3 sit 0.24, 0.24 and 0.06 um off the tracks, and the detailed router warned of 219 pins on each with no track through their centre (DRT-0419 in chip_36's route). Every route ended clean. A gap of 7.56 um (two rows, eighteen tracks) would keep both grids; it was not tried, since it moves every band of the core.
 - The strict antenna deck (`scripts/antenna_strict.sh`) is the only check that reads the gates inside the SRAMs, and it runs on the final GDS, after the flow. The SRAM diode stage picks nets by their wire on Metal3 to Metal5 (over 250 um), not by the gate areas that the deck reads, so a net under that length onto a smaller gate than `B_ADDR[2]`'s would pass the flow and fail only the deck. On the GDS of f19e480 the deck failed by ten markers at a ratio of 222 (run antenna_so25), and on chip_30b before the SRAM diode stage by ten at 254 (antenna_30b); on chip_30b after it, it passes (antenna_30c).
+
+## Known issues
+
+Rules of the kit that chip_30b's GDS breaks and that sign-off does not show: its drc passed that GDS (ptr_so_30c). chip_30b was the signed-off layout of 6ac67c6; chip_36 replaces it.
+
+- `tully_ptr:drc:rule/NW.b` (NWells of one net at least 0.62 um apart): broken on chip_30b where the lanes of a pair abutted, at y = 1,274.28 and 2,477.16 um, one lane's queue A on the next lane's queue B; 4 markers in each of the two windows on those edges (run fp_gds_30b) and 8 on those edges in the kit's nwell table over the whole floorplan stream (nwell_30b). Met on chip_36, whose lanes keep 5.28 um apart: no marker in any window of its floorplan (fp_gds_36) or of its final GDS (gds_36), none on the lane edges in the nwell table (nwell_36).
+- `tully_ptr:drc:rule/M2.b` (Metal2 at least 0.21 um apart): broken on chip_30b on the same edges, 76 markers in each of the two windows (fp_gds_30b). Met on chip_36 (fp_gds_36, gds_36).
+- `tully_ptr:drc:rule/TM2.bR` (5.0 um beside a TopMetal2 line over 5 um wide along a run of more than 50 um): broken on chip_30b at (1,272.24, 395.52) and (1,272.24, 3,014.04) um, where the core ring's two 10 um lines stood 3.0 um apart; the own check in `flow/chip/finish_gds.py` finds those 2 places (fp_gds_30b), and the kit's deck finds none. Met on chip_36, whose ring lines stand 5.0 um apart: 0 places (fp_gds_36, gds_36).
+
+These rules are judged by the project's own check: `flow/chip/finish_gds.sh` runs the kit's main deck and `sg13g2_maximal.drc` on windows over the whole facing run of every two macros within 12 um and on the middle of each side of the core ring, and `finish_gds.py` checks TM2.bR on the top cell's TopMetal2. The windows cut connectivity at their edges, so a same-net rule such as NW.b is judged inside the window only: on chip_30b the windows found the same 8 NW.b markers as the nwell table over the whole stream. chip_30b's final GDS was passed by the earlier marker count of `finish_gds.py`, which missed every marker of the top cell away from the origin; its window reports were lost with the machine that made them and were not counted again.
 
 ## Targets and results
 
-Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit, and for the chip's signed-off layout it is e862a0c, the flow with the SRAM diode stage that made chip_30b's final database (on the scheduler of 492b86e; its earlier stages ran on ddcd1ad and 84b7469, whose stages are the same). Rows that name only clean_1's runs were not measured again since. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
+Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit, and for the chip's signed-off layout it is e862a0c, the flow with the SRAM diode stage that made chip_30b's final database (on the scheduler of 492b86e; its earlier stages ran on ddcd1ad and 84b7469, whose stages are the same). Rows that name only clean_1's runs were not measured again since. The chip's rows are of chip_30b, the last chip layout whose whole sign-off ended with SIGNOFF PASS, and whose GDS breaks NW.b, M2.b and TM2.bR (Known issues); chip_36's figures so far are in the Status above and in `runs/chip_36.rst`. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -93,7 +105,7 @@ The `signoff` command judges every level. These scripts check what it does not, 
 | `scripts/outline.py` | the chip's core against the freeze outline (1,723.68 x 2,585.52 um), its die area against 8,676,000 um2, and the netlist's utilization of the core against 53% and 1.5 |
 | `scripts/equiv_rtl.sh` | sequential equivalence in Yosys of one RTL unit between a git revision and the working tree, for RTL changes after the freeze that must keep the function |
 | `scripts/check_floorplan.sh` | floorplan and scan targets of the placed levels |
-| `flow/chip/finish_gds.sh` | seal ring and fill, then the kit's density deck |
+| `flow/chip/finish_gds.sh` | seal ring and fill, then the kit's density deck on the whole GDS, the kit's main deck and `sg13g2_maximal.drc` on windows (a corner of the seal ring, fill, a lane, the whole facing run of every two macros within 12 um, the middle of each side of the core ring), and an own TM2.bR check on the top cell's TopMetal2 (`finish_gds.py`); `--early` does the same without fill and density on the floorplan's stream (`make chip-floorplan-gds`) |
 | `tests/mutants/check.py` | each surviving mutant of the chip's mutant run proved by induction to change no output of its unit |
 | `tests/mutants/line_bound.py` | the cluster unit's hold line bound of 32 entries, proved of the chip from reset by induction |
 | `scripts/antenna_strict.sh` | the chip's GDS under a stricter copy of the kit's antenna deck, made at run time, in which a diode counts only from the layer that joins it; a ratio up to 220 against a limit of 200 may stand |
@@ -127,6 +139,7 @@ The project needs the tools installed on the IHP SG13G2 design machine: `signoff
 | `make lane-gds`, `make chip-cts`, `make chip-groute`, `make chip-route`, `make chip-final`, `make chip-gds` | the later stages of each level; `chip-final` is the timing ECO on the extracted routes (`flow/chip/eco.tcl`, one round a mode), the routing of the nets that its buffers made (`flow/chip/route_opens.tcl`), the routing again of detoured nets on failing paths (`flow/chip/detours.tcl`), the mend stage for design-rule misses, weak drivers on failing paths and slow leaf clock nets, routed along the guides of a global route of every net (`flow/chip/mend.tcl`, `flow/chip/mend_route.tcl`), a hold round after it (`flow/chip/mend_hold.tcl`), the trim and rules stages (`flow/chip/trim.tcl`, `flow/chip/rules.tcl`), the crossing-hold stage (`flow/chip/crossing_hold.tcl`), the clock detour and final setup stages (`flow/chip/clock_detours.tcl`, `flow/chip/final_setup.tcl`), and antenna diodes beside the SRAM inputs of long nets (`flow/chip/sram_diodes.tcl`) |
 | `make signoff` | both levels to GDS (stages whose inputs are unchanged are kept), the `signoff` command at each with `--record`, the lane's beside the chip's build, then the own checks and their self-tests on the final layouts, and `make handoff` at the end; run clean_1 took about seven and a half hours from a clean checkout with the flow of a24035c |
 | `make handoff` | `build/handoff/` from the signed-off databases: GDS, LEF and Liberty of both levels, routed netlists, SPEF of each corner, the SDC of each mode, the bonding list, the bus plan's tables and a manifest (`runs/handoff.rst`) |
+| `make chip-floorplan-gds` | the chip's floorplan streamed without standard cells and judged by `flow/chip/finish_gds.sh --early`, so that a floorplan's rule misses show before placement |
 | `make CHIP_BUILD=build/tully_ptr_regions CHIP_REGIONS=1 chip-groute` | the placement variant with the receive FIFOs in a region (`runs/chip_regions.rst`) |
 | `bash tb/run.sh` | the twelve bench runs outside `signoff` |
 | `make latency` | the per-lane latency bench |
