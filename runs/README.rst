@@ -1537,6 +1537,36 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - chip_36.rst
+   * - ptr_so_36
+     - tully_ptr
+     - whole sign-off with --record of chip_36 (drc 7,522 s at twelve jobs, beside lane_so_36, the antenna deck and flat_36): SIGNOFF FAIL, 28 passed; lvs and levels failed, since the lane's own run was started after it; power 69.04 mW without the lanes' power; its runs/signoff.csv figures were not kept
+     - +0.019
+     - 0
+     - +0.041
+     - 0
+     - drc passes
+     - 732,163
+     - chip_36.rst
+   * - ir_36, pads_36
+     - tully_ptr
+     - scripts/ir_combined.py on lane_so_36 and ptr_so_36 (IR PASS, 0.238% on VDD) and scripts/pad_currents.py on ptr_so_36 (PADS PASS); both read ptr_so_36's power, which left out the lanes, so they understate
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_36.rst
+   * - ptr_lv36
+     - tully_ptr
+     - signoff --only lvs,levels on chip_36 after lane_so_36 passed: not ended when recorded
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - chip_36.rst
    * - flat_36
      - both
      - scripts/flat_timing.sh on ptr_so_36 and lane_so_36: FLAT PASS, setup +0.019, hold +0.028 (func and shift)

@@ -8,9 +8,9 @@ The routed lane is in `runs/tully_lane.png`.
 
 ## Status
 
-The chip's current layout is chip_36 (`runs/chip_36.rst`): the scheduler of commit 492b86e in the freeze outline, with 5.28 um between the lanes of each pair and the core ring's lines 5.0 um apart (commit 3779cf9). Its GDS passes `flow/chip/finish_gds.sh` with the kit's main and maximal decks on every gap between facing macros and on the core ring, and the own TM2.bR check (GDS FINISH PASS, run gds_36). Its whole sign-off with `--record` (run ptr_so_36) had passed every check that had ended, 26 of them, when this was written, with the last of drc's decks still running; chip_36 is not signed off until that run ends with SIGNOFF PASS. Its partial sign-off before the GDS passed 11 of 11 checks, setup +0.019 ns and hold +0.041 ns (ptr_t36). The layout before it, chip_30b (`runs/chip_30.rst`), passed its whole sign-off (ptr_so_30c) and its release run (ptr_rel_30c), but its GDS breaks three of the kit's rules that sign-off does not show (Known issues below). The lane passes its whole sign-off (lane_so_36 on the unchanged lane, as lane_so_3 before) and its release run. Release 1.0 is not declared, since the scheduler misses the 40 MHz capacity aim below.
+The chip's current layout is chip_36 (`runs/chip_36.rst`): the scheduler of commit 492b86e in the freeze outline, with 5.28 um between the lanes of each pair and the core ring's lines 5.0 um apart (commit 3779cf9). Its GDS passes `flow/chip/finish_gds.sh` with the kit's main and maximal decks on every gap between facing macros and on the core ring, and the own TM2.bR check (GDS FINISH PASS, run gds_36). Its whole sign-off with `--record` (run ptr_so_36) ended SIGNOFF FAIL: 28 checks passed, drc among them, and lvs and levels failed, both because the lane's own sign-off run was started after it and was not there to show the lane clean (lvs: 'nothing shows that this macro is clean'; levels: 'no run of its own has judged this GDS'). The same run left the lanes' power out (69.04 mW against 78.68 mW on chip_30b, about four times the lane's 2.474 mW less), so its power and IR figures are not the chip's. The lane's run (lane_so_36, SIGNOFF PASS) now stands beside it; a run of lvs and levels alone (ptr_lv36) had not ended when this was written, so chip_36 is not signed off. Its partial sign-off before the GDS passed 11 of 11 checks, setup +0.019 ns and hold +0.041 ns (ptr_t36). The layout before it, chip_30b (`runs/chip_30.rst`), passed its whole sign-off (ptr_so_30c) and its release run (ptr_rel_30c), but its GDS breaks three of the kit's rules that sign-off does not show (Known issues below). The lane passes its whole sign-off (lane_so_36 on the unchanged lane, as lane_so_3 before) and its release run. Release 1.0 is not declared, since the scheduler misses the 40 MHz capacity aim below.
 
-- chip_36, on chip_30's synthesis netlist with the flow of 3779cf9 and the GDS stage of e03fc33: global route -0.99 ns (TNS -16.38), hold -0.13 ns, no overflow; detailed route clean in 12,375 s; every later route clean, and the flow's timing of the result +0.03 ns setup and +0.04 ns hold. Own checks on it: SCAN PASS (scan_36), OUTLINE PASS (outline_36), ANTENNA PASS (10 markers at 200.3, none over 220; antenna_36), FLAT PASS (setup +0.019 ns, hold +0.028 ns; flat_36). IR and pad currents read the end of ptr_so_36 and were not run.
+- chip_36, on chip_30's synthesis netlist with the flow of 3779cf9 and the GDS stage of e03fc33: global route -0.99 ns (TNS -16.38), hold -0.13 ns, no overflow; detailed route clean in 12,375 s; every later route clean, and the flow's timing of the result +0.03 ns setup and +0.04 ns hold. Own checks on it: SCAN PASS (scan_36), OUTLINE PASS (outline_36), ANTENNA PASS (10 markers at 200.3, none over 220; antenna_36), FLAT PASS (setup +0.019 ns, hold +0.028 ns; flat_36). IR PASS (ir_36) and PADS PASS (pads_36) were run on ptr_so_36, whose power left out the lanes, so they understate the drop and the currents and do not count.
 - The hit scheduler takes the two ends in time order. A head waits while the other FIFO's head is a word other than a hit (a configuration, reserved or discarded word), and while it is an earlier hit, unless that hit is taken in the same cycle and the word behind it in its FIFO is known to be no earlier. Each receive FIFO gives its second word, and the scheduler registers the orders of the heads and second words, so the order is known in the cycle after a pop (commit 492b86e, `runs/scheduler_order.rst`). Before, a later head was taken beside an earlier one, or beside a configuration, reserved or discarded word, ahead of earlier hits that the scheduler could not see, and a pair could be lost with no counter. The bench cases later_head, later_head_reserved and later_head_read fail in every try on 422f191 (run tb30_pre) and pass on 492b86e (tb30_fix). Bench 18 of 18, lines 99.32%, branches 97.86%, mutants 29 of 30 and 17 of 20 with the four proved survivors (run fn30b); latency 10 cycles in each lane; 16.667 M hits/s per end; the hold line bound is proven again (line_bound_30). On the new run's global-route database, sign-off's structure, size, equiv, rtl and crossings checks pass, the last once two synchronizer names that synthesis no longer makes were taken out of the configuration (runs logic30 and logic30b, commit 4753b03).
 - At a 40 MHz core the new rule drops more hits than the old one: 4,421 of 12,800 in the bench's bursts, against 4,147 on 422f191 in the same run (and 4,107 in run tb_fix). This misses the aim of keeping the old capacity. Even a scheduler that compares the word behind the earlier head in the take cycle drops 4,343 (`runs/scheduler_order.rst` gives the cause).
 - chip_30b, on chip_30's synthesis netlist, with the flow of ddcd1ad to the global route, of 84b7469 from the detailed route to the final setup stage, and of e862a0c for the SRAM diode stage: core 1,723.68 x 2,585.52 um at 53.13%; global route -0.97 ns (TNS -11.3) with no overflow; detailed route clean in 10,061 s; the stages from the ECO to the final setup stage in 9,782 s, every route clean, and the flow's timing of the result +0.04 ns setup and +0.04 ns hold.
@@ -48,7 +48,7 @@ Known weaknesses:
 
 ## Known issues
 
-Rules of the kit that chip_30b's GDS breaks and that sign-off does not show: its drc passed that GDS (ptr_so_30c). chip_30b was the signed-off layout of 6ac67c6; chip_36 replaces it.
+Rules of the kit that chip_30b's GDS breaks and that sign-off does not show: its drc passed that GDS (ptr_so_30c). chip_30b is the signed-off layout of 6ac67c6; chip_36 is the layout that replaces it, not yet signed off (Status).
 
 - `tully_ptr:drc:rule/NW.b` (NWells of one net at least 0.62 um apart): broken on chip_30b where the lanes of a pair abutted, at y = 1,274.28 and 2,477.16 um, one lane's queue A on the next lane's queue B; 4 markers in each of the two windows on those edges (run fp_gds_30b) and 8 on those edges in the kit's nwell table over the whole floorplan stream (nwell_30b). Met on chip_36, whose lanes keep 5.28 um apart: no marker in any window of its floorplan (fp_gds_36) or of its final GDS (gds_36), none on the lane edges in the nwell table (nwell_36).
 - `tully_ptr:drc:rule/M2.b` (Metal2 at least 0.21 um apart): broken on chip_30b on the same edges, 76 markers in each of the two windows (fp_gds_30b). Met on chip_36 (fp_gds_36, gds_36).
