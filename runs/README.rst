@@ -1559,7 +1559,7 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - chip_36.rst
    * - ptr_lv36
      - tully_ptr
-     - signoff --only lvs,levels on chip_36 after lane_so_36 passed: not ended when recorded
+     - signoff --only lvs,levels on chip_36 after lane_so_36 passed: stopped with the machine before it ended, no result
      - not run
      - not run
      - not run
@@ -1587,5 +1587,35 @@ One line for each run that decided something. Slack is in ns at the slow corner 
      - not run
      - not recorded
      - README (targets)
+   * - lane_36r
+     - tully_lane
+     - make lane-gds lane-views lane-picture from an empty build folder on 26667b4: flow timing at the end as lane_so_3's
+     - +0.128
+     - 0
+     - +0.028
+     - 0
+     - 0 (router)
+     - 172,402
+     - chip_36r.rst
+   * - lane_so_36r
+     - tully_lane
+     - whole sign-off of lane_36r with --record, at three jobs: SIGNOFF PASS, 28 passed, figures as before
+     - +0.128
+     - 0
+     - +0.028
+     - not run
+     - 0
+     - 172,402
+     - chip_36r.rst
+   * - chip_36r
+     - tully_ptr
+     - make chip-gds on 26667b4 from an empty build folder, chip_36 built again: to the detailed route (15,947 s, clean, antenna rounds as chip_36), each stage's figures equal to chip_36's; the ECO chain, GDS and sign-off not run
+     - -0.99 (global route)
+     - -16.38
+     - -0.13
+     - 0
+     - 0 (router)
+     - not recorded
+     - chip_36r.rst
 
 Pictures: ``tully_lane.png`` (routed lane, run lane_route_1) and ``tully_ptr.png`` (the chip's final GDS with seal ring and fill, chip_36, run gds_36). The function checks of this state are recorded by run name in the commit messages: bench_ptr_prefix (chip bench 18 of 18), mut_lane_work (lane mutants 30 of 30 and 19 of 20), function_ptr_freeze (chip bench, coverage and mutants, 26 of 30 and 16 of 20, on the freeze RTL), function_ptr_m1 (chip bench, coverage and mutants, 29 of 30 and 17 of 20, with the tests for mutants 27, 91 and 102), lane_full_2 (lane gatesim, power 2.503 mW and IR drop 0.053% pass), fn_lane_fc and fn_ptr_fc (bench, coverage, mutants and gatesim at both levels with the free-cycle test: lane mutants 30 of 30 and 20 of 20, chip mutants 29 of 30 and 17 of 20 with the four survivors that ``tests/mutants/check.py`` proves).

@@ -88,7 +88,7 @@ Sign-off
 
 - ptr_t36: ``signoff run --only timing,routing,antenna,placement`` on ``9_final.odb`` before the GDS, at four jobs: 11 passed, setup +0.019 ns, hold +0.041 ns, die 8.6756e+06 um2, 22,925 timed endpoints.
 - ptr_so_36: ``signoff run signoff/tully_ptr.toml --out build/signoff/ptr -j 12 --record`` on the final database and GDS, with the antenna deck, the lane's run lane_so_36 and the flat timing run beside it, 7,522 s for drc: SIGNOFF FAIL, 28 passed (drc, clocks 16 of 16, slack 36 of 36, routing, antenna, bench 18 of 18, gatesim 24 of 24, coverage, mutants, goals among them), lvs and levels failed. Both failures name the lane: its own sign-off run, which the machine's replacement had taken away, was started 26 minutes after this one, so lvs found nothing to show the lane clean and levels no run that had judged its GDS. The run also took the lanes' power from their Liberty alone, which states none: 69.04 mW against 78.68 mW on chip_30b. Its figures in ``runs/signoff.csv`` were not kept.
-- ptr_lv36: ``signoff run --only lvs,levels --out build/signoff/ptr_lv36`` after lane_so_36 had passed; it had not ended when this record was written.
+- ptr_lv36: ``signoff run --only lvs,levels --out build/signoff/ptr_lv36`` after lane_so_36 had passed. It was stopped with the machine before it ended and gave no result; the machine that took its place had none of chip_36's databases. A run of lvs and levels alone would not have been a whole sign-off in any case.
 - lane_so_36: the lane's whole sign-off at three jobs on the unchanged lane: SIGNOFF PASS, 29 passed.
 
 Own checks on chip_36: ``scripts/antenna_strict.sh --threads 2`` ANTENNA PASS (10 markers at a ratio of 200.3, none over 220; antenna_36), ``scripts/scan_shift.sh`` SCAN PASS (5,065 and 5,064 cycles, three lockup latches, 0 mismatches; scan_36), ``scripts/outline.py`` OUTLINE PASS (outline_36), ``scripts/flat_timing.sh`` on ptr_so_36's and lane_so_36's netlists and parasitics FLAT PASS (setup +0.019 ns, hold +0.028 ns, func and shift; flat_36). ``scripts/ir_combined.py`` (IR PASS, 0.238% on VDD; ir_36) and ``scripts/pad_currents.py`` (PADS PASS; pads_36) ran on ptr_so_36, whose power left out the lanes, so their figures understate and do not count. ``make handoff`` was not run.

@@ -8,22 +8,20 @@ The routed lane is in `runs/tully_lane.png`.
 
 ## Status
 
-The chip's current layout is chip_36 (`runs/chip_36.rst`): the scheduler of commit 492b86e in the freeze outline, with 5.28 um between the lanes of each pair and the core ring's lines 5.0 um apart (commit 3779cf9). Its GDS passes `flow/chip/finish_gds.sh` with the kit's main and maximal decks on every gap between facing macros and on the core ring, and the own TM2.bR check (GDS FINISH PASS, run gds_36). Its whole sign-off with `--record` (run ptr_so_36) ended SIGNOFF FAIL: 28 checks passed, drc among them, and lvs and levels failed, both because the lane's own sign-off run was started after it and was not there to show the lane clean (lvs: 'nothing shows that this macro is clean'; levels: 'no run of its own has judged this GDS'). The same run left the lanes' power out (69.04 mW against 78.68 mW on chip_30b, about four times the lane's 2.474 mW less), so its power and IR figures are not the chip's. The lane's run (lane_so_36, SIGNOFF PASS) now stands beside it; a run of lvs and levels alone (ptr_lv36) had not ended when this was written, so chip_36 is not signed off. Its partial sign-off before the GDS passed 11 of 11 checks, setup +0.019 ns and hold +0.041 ns (ptr_t36). The layout before it, chip_30b (`runs/chip_30.rst`), passed its whole sign-off (ptr_so_30c) and its release run (ptr_rel_30c), but its GDS breaks three of the kit's rules that sign-off does not show (Known issues below). The lane passes its whole sign-off (lane_so_36 on the unchanged lane, as lane_so_3 before) and its release run. Release 1.0 is not declared, since the scheduler misses the 40 MHz capacity aim below.
+The chip is not signed off on a layout that meets the kit's rules NW.b, M2.b and TM2.bR. Release 1.0 is not declared.
 
-- chip_36, on chip_30's synthesis netlist with the flow of 3779cf9 and the GDS stage of e03fc33: global route -0.99 ns (TNS -16.38), hold -0.13 ns, no overflow; detailed route clean in 12,375 s; every later route clean, and the flow's timing of the result +0.03 ns setup and +0.04 ns hold. Own checks on it: SCAN PASS (scan_36), OUTLINE PASS (outline_36), ANTENNA PASS (10 markers at 200.3, none over 220; antenna_36), FLAT PASS (setup +0.019 ns, hold +0.028 ns; flat_36). IR PASS (ir_36) and PADS PASS (pads_36) were run on ptr_so_36, whose power left out the lanes, so they understate the drop and the currents and do not count.
-- The hit scheduler takes the two ends in time order. A head waits while the other FIFO's head is a word other than a hit (a configuration, reserved or discarded word), and while it is an earlier hit, unless that hit is taken in the same cycle and the word behind it in its FIFO is known to be no earlier. Each receive FIFO gives its second word, and the scheduler registers the orders of the heads and second words, so the order is known in the cycle after a pop (commit 492b86e, `runs/scheduler_order.rst`). Before, a later head was taken beside an earlier one, or beside a configuration, reserved or discarded word, ahead of earlier hits that the scheduler could not see, and a pair could be lost with no counter. The bench cases later_head, later_head_reserved and later_head_read fail in every try on 422f191 (run tb30_pre) and pass on 492b86e (tb30_fix). Bench 18 of 18, lines 99.32%, branches 97.86%, mutants 29 of 30 and 17 of 20 with the four proved survivors (run fn30b); latency 10 cycles in each lane; 16.667 M hits/s per end; the hold line bound is proven again (line_bound_30). On the new run's global-route database, sign-off's structure, size, equiv, rtl and crossings checks pass, the last once two synchronizer names that synthesis no longer makes were taken out of the configuration (runs logic30 and logic30b, commit 4753b03).
-- At a 40 MHz core the new rule drops more hits than the old one: 4,421 of 12,800 in the bench's bursts, against 4,147 on 422f191 in the same run (and 4,107 in run tb_fix). This misses the aim of keeping the old capacity. Even a scheduler that compares the word behind the earlier head in the take cycle drops 4,343 (`runs/scheduler_order.rst` gives the cause).
-- chip_30b, on chip_30's synthesis netlist, with the flow of ddcd1ad to the global route, of 84b7469 from the detailed route to the final setup stage, and of e862a0c for the SRAM diode stage: core 1,723.68 x 2,585.52 um at 53.13%; global route -0.97 ns (TNS -11.3) with no overflow; detailed route clean in 10,061 s; the stages from the ECO to the final setup stage in 9,782 s, every route clean, and the flow's timing of the result +0.04 ns setup and +0.04 ns hold.
-  - ptr_so_30b, the whole sign-off of the database before the SRAM diode stage: every check passed (setup +0.042 ns, hold +0.041 ns, clocks 16 of 16, drc, lvs, 78.668 mW) but goals, which failed only on the pending row of the die area, since nothing failed under it. The row is gone from `signoff/pending`.
-  - The strict antenna deck failed on that GDS (run antenna_30b): a ratio of 254 against 200 at two gates inside `u_out_queue.u_ram_out16` behind `B_ADDR[2]`, whose net had 397 um of Metal3. OpenROAD's and sign-off's antenna checks take the SRAM's gate area from the kit's LEF and passed it. A new stage, `flow/chip/sram_diodes.tcl` (commit e862a0c), puts an `sg13g2_antennanp` beside each SRAM input of the chip level whose net has more than 250 um of wire on Metal3 to Metal5: 101 diodes on 66 nets, routed clean in 180 s.
-  - ptr_so_30c, the whole sign-off of the result: SIGNOFF PASS, 30 checks passed, 4 not applicable (drc, lvs, clocks 16 of 16, slack 36 of 36, bench 18 of 18, gatesim 24 of 24, coverage, mutants, IR 0.81% on VDD among them), and `runs/signoff.csv` holds its figures. Own checks on it: SCAN PASS (5,065 and 5,064 cycles, run scan_30c), OUTLINE PASS (outline_30c), the strict antenna deck ANTENNA PASS (12 markers, all at 201.6, none over 220; antenna_30c), FLAT PASS (setup +0.042 ns, hold +0.028 ns; flat_30c), IR PASS (0.306% on VDD and 0.192% on VSS at the lanes' worst points; ir_30c) and PADS PASS (7.9 mA per core supply pad of 747; pads_30c); `make handoff` (handoff_30c) made the hand-off and the bus plan's tables from it.
-- chip_30, the first layout of 492b86e's scheduler: SIGNOFF FAIL (run ptr_so_30) on its die area, 8,693,428 um2 against 8,676,000, since the floorplan then sized the core from the netlist in front of it, and on a slew of 716 ps at six flops of a leaf clock net that the mend stage's route had sent on a detour. The floorplan now keeps the freeze outline and fails more than a point from 53% (ddcd1ad), a clock detour stage routes again every clock net with over three times the detour measure of wire (`flow/chip/clock_detours.tcl`, 84b7469), and a final setup stage sizes up gates on paths that still fail after the crossing-hold stage (`flow/chip/final_setup.tcl`, ddcd1ad).
-- Lane: SIGNOFF PASS with `--record` on 422f191 (lane_so_3, 28 checks), and `signoff run --release` on 4753b03, whose chip bench files the lane's bench reads (lane_rel_2, 29 checks, record within 2%). Setup +0.128 ns, hold +0.028 ns, 2.474 mW. No file of the lane has changed since.
+- chip_30b (`runs/chip_30.rst`), the layout of commit e862a0c on the scheduler of 492b86e, is the last chip layout whose whole sign-off passed: SIGNOFF PASS with `--record` (run ptr_so_30c, 30 checks, 4 not applicable) and with `--release` on d8d030c (ptr_rel_30c), and every own check passed on it. Its GDS breaks NW.b, M2.b and TM2.bR, which sign-off's drc does not show (Known issues). The chip's rows of the targets table are its figures.
+- chip_36 (`runs/chip_36.rst`), the layout of the flow that this tree builds (floorplan of 3779cf9, GDS stage of e03fc33), is the last chip layout that the flow finished. Its final GDS meets the three rules: GDS FINISH PASS, no marker of the kit's main or maximal deck in any of 13 windows, 0 TM2.bR places (run gds_36). Its partial sign-off before the GDS passed 11 of 11 checks, setup +0.019 ns and hold +0.041 ns (ptr_t36), and ANTENNA, SCAN, OUTLINE and FLAT PASS (antenna_36, scan_36, outline_36, flat_36). Its one whole sign-off, ptr_so_36, ended SIGNOFF FAIL on `tully_ptr:lvs` and `tully_ptr:levels` ('nothing shows that this macro is clean', 'no run of its own has judged this GDS'), since the lane's own run was started after it, and counted no power for the four lanes (69.04 mW); 28 checks passed, drc among them. No later whole sign-off of chip_36 ended, and its databases no longer exist.
+- chip_36r (`runs/chip_36r.rst`), chip_36 built again from the committed files of 26667b4 by `make chip-gds` on a machine whose build folder was empty, reached the end of the detailed route, clean, with every stage's figures equal to chip_36's (global route -0.99 ns, TNS -16.38, hold -0.13 ns, no overflow). The ECO chain, the GDS stage and the whole sign-off were not run on it.
+- The lane passes its whole sign-off: lane_so_3 with `--record` on 422f191 (28 checks), lane_rel_2 with `--release` on 4753b03 (29 checks), and lane_so_36r on the lane built again from this tree (SIGNOFF PASS, 28 checks, the same figures). Setup +0.128 ns, hold +0.028 ns, 2.474 mW. No file of the lane has changed since 422f191.
+- The hit scheduler takes the two ends in time order. A head waits while the other FIFO's head is a word other than a hit (a configuration, reserved or discarded word), and while it is an earlier hit, unless that hit is taken in the same cycle and the word behind it in its FIFO is known to be no earlier. Each receive FIFO gives its second word, and the scheduler registers the orders of the heads and second words, so the order is known in the cycle after a pop (commit 492b86e, `runs/scheduler_order.rst`). Bench 18 of 18 with the later_head cases, lines 99.32%, branches 97.86%, mutants 29 of 30 and 17 of 20 with the four proved survivors (run fn30b); latency 10 cycles in each lane; 16.667 M hits/s per end.
+- At a 40 MHz core this rule drops 4,421 of the bench's 12,800 hits, against 4,147 for the scheduler of 422f191 in the same run, which let a later head run ahead of earlier hits. This misses the aim of keeping the old capacity (`runs/scheduler_order.rst`).
 
 Open, in the order of the work left:
 
+- The whole sign-off of a layout of this tree's flow, in the order that `make signoff` uses: the lane's run, then `signoff run signoff/tully_ptr.toml --record` on the final database and GDS, then flat timing, combined IR, pad currents and `make handoff`. From synthesis to the end of the chip's sign-off takes about ten hours (chip_36's stages took 25,735 s from the floorplan to the GDS, and its sign-off's drc 7,522 s), so it needs either a build folder that outlasts a working session or a shorter flow.
 - The 40 MHz capacity above.
-- `make signoff` from a clean checkout in one invocation within five hours. From synthesis to the end of the chip's sign-off takes about seven hours: on chip_30b the detailed route took 10,061 s and the stages from the ECO to the final setup stage 9,782 s, of which the mend, hold and trim stages took 5,188 s. Which stages no longer change anything has not been measured.
+- `make signoff` from a clean checkout in one invocation within five hours (about ten hours now, above). Which stages no longer change anything has not been measured.
 
 Known weaknesses:
 
@@ -48,17 +46,19 @@ Known weaknesses:
 
 ## Known issues
 
-Rules of the kit that chip_30b's GDS breaks and that sign-off does not show: its drc passed that GDS (ptr_so_30c). chip_30b is the signed-off layout of 6ac67c6; chip_36 is the layout that replaces it, not yet signed off (Status).
+The signed-off layout, chip_30b (commit e862a0c), breaks three rules of the kit that sign-off's drc passed (ptr_so_30c). `flow/chip/finish_gds.sh` finds them on the floorplan stream of chip_30b's flow (run fp_gds_30b: GDS FINISH FAIL), and the kit's nwell table finds the NW.b markers over the whole stream (nwell_30b):
 
-- `tully_ptr:drc:rule/NW.b` (NWells of one net at least 0.62 um apart): broken on chip_30b where the lanes of a pair abutted, at y = 1,274.28 and 2,477.16 um, one lane's queue A on the next lane's queue B; 4 markers in each of the two windows on those edges (run fp_gds_30b) and 8 on those edges in the kit's nwell table over the whole floorplan stream (nwell_30b). Met on chip_36, whose lanes keep 5.28 um apart: no marker in any window of its floorplan (fp_gds_36) or of its final GDS (gds_36), none on the lane edges in the nwell table (nwell_36).
-- `tully_ptr:drc:rule/M2.b` (Metal2 at least 0.21 um apart): broken on chip_30b on the same edges, 76 markers in each of the two windows (fp_gds_30b). Met on chip_36 (fp_gds_36, gds_36).
-- `tully_ptr:drc:rule/TM2.bR` (5.0 um beside a TopMetal2 line over 5 um wide along a run of more than 50 um): broken on chip_30b at (1,272.24, 395.52) and (1,272.24, 3,014.04) um, where the core ring's two 10 um lines stood 3.0 um apart; the own check in `flow/chip/finish_gds.py` finds those 2 places (fp_gds_30b), and the kit's deck finds none. Met on chip_36, whose ring lines stand 5.0 um apart: 0 places (fp_gds_36, gds_36).
+- `tully_ptr:drc:rule/NW.b` (NWells of one net at least 0.62 um apart): 4 markers in each of the two windows on the edges where the lanes of a pair abut, y = 1,274.28 and 2,477.16 um (fp_gds_30b); 8 markers on those edges over the whole stream (nwell_30b).
+- `tully_ptr:drc:rule/M2.b` (Metal2 at least 0.21 um apart): 76 markers in each of those two windows (fp_gds_30b).
+- `tully_ptr:drc:rule/TM2.bR` (5.0 um beside a TopMetal2 line over 5 um wide along a run of more than 50 um): 2 places, (1,272.24, 395.52) and (1,272.24, 3,014.04) um, where the core ring's two 10 um TopMetal2 lines stand 3.0 um apart (fp_gds_30b, the own check in `flow/chip/finish_gds.py`; the kit's deck finds no marker there).
 
-These rules are judged by the project's own check: `flow/chip/finish_gds.sh` runs the kit's main deck and `sg13g2_maximal.drc` on windows over the whole facing run of every two macros within 12 um and on the middle of each side of the core ring, and `finish_gds.py` checks TM2.bR on the top cell's TopMetal2. The windows cut connectivity at their edges, so a same-net rule such as NW.b is judged inside the window only: on chip_30b the windows found the same 8 NW.b markers as the nwell table over the whole stream. chip_30b's final GDS was passed by the earlier marker count of `finish_gds.py`, which missed every marker of the top cell away from the origin; its window reports were lost with the machine that made them and were not counted again.
+This tree's flow keeps 5.28 um between the lanes of each pair and 5.0 um between the ring's lines, and its layout chip_36 meets all three: no marker in any window and 0 TM2.bR places on its floorplan (fp_gds_36) and on its final GDS (gds_36), none on the lane edges in the nwell table (nwell_36). chip_36 is not signed off (Status).
+
+The windows of `finish_gds.sh` cut connectivity at their edges, so a same-net rule such as NW.b is judged inside each window only.
 
 ## Targets and results
 
-Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit, and for the chip's signed-off layout it is e862a0c, the flow with the SRAM diode stage that made chip_30b's final database (on the scheduler of 492b86e; its earlier stages ran on ddcd1ad and 84b7469, whose stages are the same). Rows that name only clean_1's runs were not measured again since. The chip's rows are of chip_30b, the last chip layout whose whole sign-off ended with SIGNOFF PASS, and whose GDS breaks NW.b, M2.b and TM2.bR (Known issues); chip_36's figures so far are in the Status above and in `runs/chip_36.rst`. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
+Every target of the tully-ptr specification against its measured figure. The commit is the one whose files made the run: for the databases of clean_1 it is the commit of their flow, a24035c, which clean_1 rebuilt bit for bit, and for the chip's signed-off layout, chip_30b, it is e862a0c (on the scheduler of 492b86e; its earlier stages ran on ddcd1ad and 84b7469, whose stages are the same). Rows that name only clean_1's runs were not measured again since. The chip's rows are of chip_30b, whose GDS breaks NW.b, M2.b and TM2.bR (Known issues); no layout that meets those rules is signed off. Slack is at the slow corner for setup and the fast corner for hold, in mode func unless stated.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
@@ -85,9 +85,9 @@ Every target of the tully-ptr specification against its measured figure. The com
 | Function checks, chip, scheduler of 492b86e | as above | bench 18 of 18 with the later_head cases, 99.32% of lines, 97.86% of branches, mutants 29 of 30 and 17 of 20, the four survivors proved; gate-level 24 of 24 on the new synthesis netlist | fn30b, line_bound_30, gatesim30 | 453a374 |
 | Four-state reset | no control output unknown | 12 output words, none with unknown bits, FOUR-STATE PASS | `scripts/four_state.sh` on 492b86e | 492b86e |
 | Flat timing, both levels | setup and hold met | setup +0.042 ns, hold +0.028 ns (func and shift), FLAT PASS | `scripts/flat_timing.sh` on ptr_so_30c and lane_so_3 (flat_30c) | e862a0c |
-| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks; with `--release` 29 on 4753b03); chip SIGNOFF PASS with `--record` (30 checks, 4 not applicable) on chip_30b, and with `--release` (31 checks, record 16 of 16; the kit's extra DRC rules are left out of a release over 10,000 cells) | lane_so_3, lane_rel_2, ptr_so_30c, ptr_rel_30c | 422f191, 4753b03, e862a0c, d8d030c |
+| Sign-off | SIGNOFF PASS at both levels | lane SIGNOFF PASS (28 checks; with `--release` 29 on 4753b03); chip SIGNOFF PASS with `--record` (30 checks, 4 not applicable) on chip_30b, and with `--release` (31 checks, record 16 of 16; the kit's extra DRC rules are left out of a release over 10,000 cells); no layout that meets NW.b, M2.b and TM2.bR is signed off: chip_36's whole sign-off SIGNOFF FAIL on lvs and levels | lane_so_3, lane_rel_2, ptr_so_30c, ptr_rel_30c, ptr_so_36 | 422f191, 4753b03, e862a0c, d8d030c, e03fc33 |
 | `make signoff` from a clean checkout | one invocation, both levels, every own check, within five hours | about 7.5 h in two invocations, 13 of 14 steps, the 14th passed alone after a fix | clean_1, clean_1b | a24035c |
-| CI | 20 minutes aimed at, 180 at most | 35 min 16 s on commit 75d1c95, passed; `bash .ci/run` on 4753b03 in a fresh clone with an empty HOME, beside the chip's detailed route: 14 passed, 0 failed, 25 min 32 s; CI of adc0ca3 passed in 23 min 31 s, CI of 606054a in 21 min 46 s; `bash .ci/run` on d8d030c in a fresh clone with an empty HOME, beside the chip's release run: 14 passed, 0 failed, 26 min 44 s | CI of 75d1c95, ci30, CI of adc0ca3, CI of 606054a, ci_d8 | 75d1c95, 4753b03, adc0ca3, 606054a, d8d030c |
+| CI | 20 minutes aimed at, 180 at most | 35 min 16 s on commit 75d1c95, passed; `bash .ci/run` on 4753b03 in a fresh clone with an empty HOME, beside the chip's detailed route: 14 passed, 0 failed, 25 min 32 s; CI of adc0ca3 passed in 23 min 31 s, CI of 606054a in 21 min 46 s; `bash .ci/run` on d8d030c in a fresh clone with an empty HOME, beside the chip's release run: 14 passed, 0 failed, 26 min 44 s; `bash .ci/run` on e03fc33 in a fresh clone with an empty HOME: 14 passed, 0 failed, 26 min 51 s; CI of 26667b4 passed in 21 min 49 s | CI of 75d1c95, ci30, CI of adc0ca3, CI of 606054a, ci_d8, ci36, CI of 26667b4 | 75d1c95, 4753b03, adc0ca3, 606054a, d8d030c, e03fc33, 26667b4 |
 
 Runs are listed in `runs/README.rst`, with a record of each.
 
